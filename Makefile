@@ -9,6 +9,8 @@ SHELL       := /bin/bash
 
 BUILD       ?= build/mud
 THREADS     ?= 8
+# Detailed routing repeats exactly only at one thread count, so it is pinned
+ROUTE_THREADS := 12
 DESIGN_JSON ?= design.json
 FLOW_SDC    ?= constraints/func.sdc
 PYTHON      ?= python3
@@ -19,7 +21,6 @@ export BUILD THREADS DESIGN_JSON
 export SDC_FILE := $(FLOW_SDC)
 export TMPDIR   := /tmp
 
-SOURCES  := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 SETTINGS := $(BUILD)/settings
 ODB_TCL  := $(OPENROAD) -no_init -exit
 ODB_PY   := $(OPENROAD) -python
@@ -63,7 +64,12 @@ FORCE:
 
 synth: $(BUILD)/1_synth.v
 
-$(BUILD)/1_synth.v: flow/synth.tcl flow/abc_delay.script $(DESIGN_JSON) $(SOURCES) $(SDC_DEPS) \
+# Synthesis restarts when the RTL's text or the design part of design.json
+# changes, and not on a change of date or of the bench entry
+$(SETTINGS)/sources.txt: FORCE
+	@$(PYTHON) scripts/flow_settings.py sources $(DESIGN_JSON) $@
+
+$(BUILD)/1_synth.v: flow/synth.tcl flow/abc_delay.script $(SETTINGS)/sources.txt $(SDC_DEPS) \
                     $(call section,design libraries synthesis)
 	$(call stage,1_synth,$(YOSYS) -c flow/synth.tcl)
 
@@ -121,9 +127,20 @@ cts:   $(BUILD)/4_cts.odb
 route: $(BUILD)/5_2_drt.odb
 final: $(BUILD)/6_final.gds
 
-$(BUILD)/4_cts.odb: $(BUILD)/3_3_place.odb flow/cts.tcl $(LOAD) $(SDC_DEPS) \
+$(BUILD)/4_1_tree.odb: $(BUILD)/3_3_place.odb flow/cts.tcl $(LOAD) $(SDC_DEPS) \
+                       $(call section,design libraries routing clock_tree)
+	$(call stage,4_1_tree,$(ODB_TCL) flow/cts.tcl)
+
+# Each chain is put in order of its flops' leaf clock nets, so that the links
+# need no hold buffers for skew between leaves
+$(BUILD)/4_2_restitch.odb: $(BUILD)/4_1_tree.odb scripts/scan.py scripts/flow_settings.py \
+                           $(call section,design scan)
+	$(call stage,4_2_restitch,$(ODB_PY) scripts/scan.py restitch $< $@ \
+	    --chains $(BUILD)/scan_chains.txt --chains-out $(BUILD)/scan_chains_final.txt)
+
+$(BUILD)/4_cts.odb: $(BUILD)/4_2_restitch.odb flow/cts_repair.tcl $(LOAD) $(SDC_DEPS) \
                     $(call section,design libraries routing clock_tree)
-	$(call stage,4_cts,$(ODB_TCL) flow/cts.tcl)
+	$(call stage,4_cts,$(ODB_TCL) flow/cts_repair.tcl)
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/route_global.tcl $(LOAD) $(SDC_DEPS) \
                       $(call section,design libraries routing clock_tree)
@@ -131,11 +148,18 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/route_global.tcl $(LOAD) $(SDC_DEP
 
 $(BUILD)/5_2_drt.odb: $(BUILD)/5_1_grt.odb flow/route_detail.tcl $(LOAD) \
                       $(call section,design libraries routing)
-	$(call stage,5_2_drt,$(ODB_TCL) flow/route_detail.tcl)
+	$(call stage,5_2_drt,THREADS=$(ROUTE_THREADS) $(ODB_TCL) flow/route_detail.tcl)
 
-$(BUILD)/6_final.odb: $(BUILD)/5_2_drt.odb flow/final.tcl $(LOAD) $(SDC_DEPS) \
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_drt.odb flow/eco.tcl $(LOAD) $(SDC_DEPS) \
+                      $(call section,design libraries routing eco)
+	$(call stage,5_3_eco,$(ODB_TCL) flow/eco.tcl)
+
+$(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb flow/final.tcl $(LOAD) $(SDC_DEPS) \
                       $(call section,design libraries routing clock_tree final)
 	$(call stage,6_final,$(ODB_TCL) flow/final.tcl)
+
+$(BUILD)/6_final.v $(BUILD)/6_final.def: $(BUILD)/6_final.odb ;
+$(BUILD)/scan_chains_final.txt: $(BUILD)/4_2_restitch.odb ;
 
 # Streamed by the platform's own merge script and layer map. The .lyt names
 # its LEFs relative to the DEF's folder, so it is written beside the DEF;
@@ -229,6 +253,38 @@ verify:
 
 early: $(BUILD)/3_2_scan.odb
 	$(SIGNOFF) --early $< --out build/signoff/early
+
+# -----------------------------------------------------------------------------
+# Netlist simulations and final layout checks
+# -----------------------------------------------------------------------------
+
+NETLIST := $(BUILD)/6_final.v
+CHAINS  := $(BUILD)/scan_chains_final.txt
+FINAL   := $(BUILD)/6_final.odb
+
+include mk/netlist.mk
+include mk/layout.mk
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+# Every own check runs even when an earlier one fails, and the sign-off run
+# follows them, so that one pass lists every miss
+.PHONY: signoff own-checks
+
+own-checks: $(BUILD)/6_final.gds
+	@status=0; \
+	for target in check-final check-final-fault scan-flush scan-flush-fault xcheck xcheck-fault; do \
+	    $(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; \
+	done; \
+	exit $$status
+
+signoff: $(BUILD)/6_final.gds
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(SIGNOFF) --out build/signoff/mud || status=1; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Continuous integration

@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # cts.tcl
-# Clock tree, timing repair and legal placement
+# Clock tree and legal placement
 # -----------------------------------------------------------------------------
 
 source flow/load.tcl
@@ -40,54 +40,67 @@ foreach gate $macro_gates {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
+# -----------------------------------------------------------------------------
+# SRAM gate branches
+# -----------------------------------------------------------------------------
+
+# The latency balancer sees the SRAM gates without a load and can string two
+# dozen delay buffers ahead of them (SRAM clocks 930 ps against 520 ps at the
+# registers, 370 ps of hold to mend at each SRAM input). Delay buffers that
+# serve only SRAM gates are taken out, which leaves each gate on an ordinary
+# branch of the register tree.
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend sinks {*}[clock_sinks [[$inst findITerm Y] getNet]]
+        } else {
+            lappend sinks [$inst getName]
+        }
+    }
+    return $sinks
+}
+
+set block [ord::get_db_block]
+set removed {}
+while 1 {
+    set found ""
+    foreach inst [$block getInsts] {
+        if {![string match delaybuf_* [$inst getName]]} {
+            continue
+        }
+        set sinks [clock_sinks [[$inst findITerm Y] getNet]]
+        set others [lmap sink $sinks {expr {$sink in $macro_gates ? [continue] : $sink}}]
+        if {[llength $sinks] && [llength $others] == 0} {
+            set found $inst
+            break
+        }
+    }
+    if {$found eq ""} {
+        break
+    }
+    set input  [[$found findITerm A] getNet]
+    set output [[$found findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    lappend removed [$found getName]
+    odb::dbInst_destroy $found
+    odb::dbNet_destroy $output
+}
+puts "removed [llength $removed] delay buffers ahead of the SRAM gates: $removed"
+
 foreach {pin net} $macro_clocks {
     $pin connect $net
 }
 
 detailed_placement
 
-# -----------------------------------------------------------------------------
-# Propagated clocks
-# -----------------------------------------------------------------------------
-
-# Port budgets count from the mean clock arrival once the tree is built
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-
-estimate_parasitics -placement
-report_clock_skew -setup > $build/4_cts_clock.rpt
-report_clock_skew -hold >> $build/4_cts_clock.rpt
-report_clock_latency >> $build/4_cts_clock.rpt
-report_units $build/4_cts_units_before.rpt
-puts "before repair"
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
-report_tns -min
-
-# -----------------------------------------------------------------------------
-# Setup repair at SS and hold repair at FF
-# -----------------------------------------------------------------------------
-
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-detailed_placement
-check_placement -verbose
-
-# -----------------------------------------------------------------------------
-# Reports
-# -----------------------------------------------------------------------------
-
-global_connect
-
-estimate_parasitics -placement
-report_units $build/4_cts_units.rpt
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded > $build/4_cts_setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $build/4_cts_hold.rpt
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
-report_tns -min
-report_design_area
-
-write_db $build/4_cts.odb
+write_db $build/4_1_tree.odb

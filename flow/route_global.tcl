@@ -64,4 +64,6 @@ report_tns -max
 report_tns -min
 report_design_area
 
+# Repair's new cells join the supply nets here
+global_connect
 write_db $build/5_1_grt.odb

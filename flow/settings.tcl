@@ -40,8 +40,8 @@ set abc_load_ff   3.898
 # -----------------------------------------------------------------------------
 
 # 1.08 um is a whole number of sites, rows and M1 tracks
-set core_width          250.0
-set core_height         155.0
+set core_width          273.24
+set core_height         170.64
 set die_margin          1.08
 set outline_aspect      1.6
 set aspect_tolerance    0.01
@@ -59,7 +59,7 @@ set site_name           asap7sc7p5t
 set pilot_macros    {u_pilot_mem_0.u_macro u_pilot_mem_1.u_macro u_pilot_mem_2.u_macro u_pilot_mem_3.u_macro}
 set estimate_macros {u_est_mem_0.u_macro u_est_mem_1.u_macro}
 set pilot_region    {0 100}
-set estimate_region {200 250}
+set estimate_region {223.24 273.24}
 set macro_channel   14.0
 set macro_grid      0.048
 
@@ -156,7 +156,27 @@ set setup_margin      0
 set hold_margin       10
 
 # -----------------------------------------------------------------------------
+# ECO
+# -----------------------------------------------------------------------------
+
+# Extracted parasitics read within a few ps of sign-off, so the hold margin
+# shrinks to half that of the tree stage
+set eco_setup_margin  0
+set eco_hold_margin   5
+
+# -----------------------------------------------------------------------------
 # Final
 # -----------------------------------------------------------------------------
 
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The filler placer fills each threshold flavour's gaps with its own cells
+set fill_cells {
+    FILLER_ASAP7_75t_L   FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL  FILLERxp5_ASAP7_75t_SL
+    FILLER_ASAP7_75t_R   FILLERxp5_ASAP7_75t_R
+}
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+set slvt_max_pct    32.0

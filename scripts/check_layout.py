@@ -1,9 +1,10 @@
 # -----------------------------------------------------------------------------
 # check_layout.py
-# Floorplan, pin, macro and scan checks on a placed database
+# Floorplan, scan and layer checks on placed or routed layouts
 # -----------------------------------------------------------------------------
 
 import argparse
+import collections
 import os
 import re
 import sys
@@ -18,6 +19,7 @@ class Check:
     def __init__(self, pending):
         self.failures = 0
         self.open = 0
+        self.skipped = 0
         self.pending = pending
 
     def result(self, name, passed, detail):
@@ -27,6 +29,10 @@ class Check:
             if name in self.pending:
                 self.open += 1
                 print(f"      {'':12s} pending: {self.pending[name]}")
+
+    def not_applicable(self, name, detail):
+        print(f"N/A   {name:12s} {detail}")
+        self.skipped += 1
 
 
 # Own rows of signoff/pending have a key without a colon
@@ -50,8 +56,13 @@ def overlaps(box, other):
         box.yMin() < other.yMax() and other.yMin() < box.yMax()
 
 
-def is_fill(master):
-    return master.getType() == "CORE_SPACER" or re.match(r"^(FILLER|DECAP)", master.getName()) is not None
+def filler_kind(master):
+    """Return "decap" or "fill" for the row cells that carry no logic, else None."""
+    if master.getName().startswith("DECAP"):
+        return "decap"
+    if master.getName().startswith("FILLER") or master.getType() == "CORE_SPACER":
+        return "fill"
+    return None
 
 
 # -----------------------------------------------------------------------------
@@ -64,9 +75,12 @@ def check_utilization(check, block, settings):
     area = 0
     cells = 0
     unplaced = 0
+    left_out = collections.Counter()
     for inst in block.getInsts():
         master = inst.getMaster()
-        if is_fill(master):
+        kind = filler_kind(master)
+        if kind:
+            left_out[kind] += 1
             continue
         if not inst.isPlaced():
             unplaced += 1
@@ -78,7 +92,8 @@ def check_utilization(check, block, settings):
     dbu = block.getDefUnits()
     check.result("utilization", percent <= limit and unplaced == 0,
                  f"{percent:.2f}% of {core_area / dbu / dbu:.1f} um2 ({cells} cells and macros, "
-                 f"{unplaced} unplaced), limit {limit}%")
+                 f"{unplaced} unplaced, {left_out['fill']} fill and {left_out['decap']} decap left out), "
+                 f"limit {limit}%")
 
 
 def check_outline(check, block, settings):
@@ -92,6 +107,32 @@ def check_outline(check, block, settings):
         check.result("outline", abs(aspect / target - 1) <= tolerance,
                      f"{name} {microns(box.dx(), dbu):.3f} x {microns(box.dy(), dbu):.3f} um, "
                      f"aspect {aspect:.4f} against {target} within {tolerance:.0%}")
+
+
+# -----------------------------------------------------------------------------
+# Threshold voltage
+# -----------------------------------------------------------------------------
+
+def check_slvt(check, block, settings):
+    counts = collections.Counter()
+    unknown = collections.Counter()
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or filler_kind(master) or not inst.isPlaced():
+            continue
+        match = re.search(r"_ASAP7_75t_(SL|L|R)$", master.getName())
+        if match:
+            counts[match.group(1)] += 1
+        else:
+            unknown[master.getName()] += 1
+    cells = sum(counts.values()) + sum(unknown.values())
+    percent = 100.0 * counts["SL"] / cells if cells else 0.0
+    limit = flow_settings.number(settings, "slvt_max_pct")
+    allowed = int(limit * cells / 100)
+    check.result("slvt", cells > 0 and not unknown and counts["SL"] <= allowed,
+                 f"{percent:.2f}% SLVT, {counts['SL']} of {cells} cells (L {counts['L']}, R {counts['R']}, "
+                 f"{sum(unknown.values())} of no flavour), limit {limit}% or {allowed} cells"
+                 + (f", such as {sorted(unknown)[0]}" if unknown else ""))
 
 
 # -----------------------------------------------------------------------------
@@ -153,17 +194,21 @@ def check_macros(check, block, settings):
     clashes = [(a, b) for i, (a, box) in enumerate(boxes) for b, other in boxes[i + 1:] if overlaps(box, other)]
     check.result("macros", not clashes, f"{len(clashes)} overlapping macro pairs")
 
-    # Keep-outs: no standard cell and no row within the halo around a macro
+    # Keep-outs: no standard cell and no row within the halo around a macro.
+    # Fill and decap count as intruders. They sit only on rows, so one in
+    # the halo means a row reaches into it, which the halo exists to stop.
     halo_x, halo_y = (round(float(value) * dbu) for value in flow_settings.words(settings, "macro_row_halo"))
     keepouts = [odb.Rect(box.xMin() - halo_x, box.yMin() - halo_y, box.xMax() + halo_x, box.yMax() + halo_y)
                 for _, box in boxes]
-    intruders = [inst.getName() for inst in block.getInsts()
+    intruders = [inst for inst in block.getInsts()
                  if not inst.getMaster().isBlock() and inst.isPlaced()
                  and any(overlaps(inst.getBBox(), keepout) for keepout in keepouts)]
+    fillers = sum(1 for inst in intruders if filler_kind(inst.getMaster()))
     rows = [row.getName() for row in block.getRows() if any(overlaps(row.getBBox(), keepout) for keepout in keepouts)]
     check.result("keep-out", not intruders and not rows,
-                 f"halo {microns(halo_x, dbu)} x {microns(halo_y, dbu)} um: {len(intruders)} cells and "
-                 f"{len(rows)} rows inside" + (f", such as {intruders[0]}" if intruders else ""))
+                 f"halo {microns(halo_x, dbu)} x {microns(halo_y, dbu)} um: {len(intruders)} cells "
+                 f"({fillers} of them fill or decap) and {len(rows)} rows inside"
+                 + (f", such as {intruders[0].getName()}" if intruders else ""))
 
     if settings["channel_soft_blockage"] == "1":
         soft = [blockage.getBBox() for blockage in block.getBlockages() if blockage.isSoft()]
@@ -380,42 +425,105 @@ def check_scan(check, block, settings):
 # Routing layers
 # -----------------------------------------------------------------------------
 
-def check_layers(check, block, settings):
+def upper_layer(shape, via):
+    """The layer of a wire shape or the upper layer of a via, None if unknown."""
+    if shape.isVia():
+        return via.getTopLayer() if via is not None else None
+    return shape.getTechLayer()
+
+
+def check_layers(check, block, settings, routed):
     tech = block.getDb().getTech()
     low, high = (tech.findLayer(name) for name in flow_settings.words(settings, "signal_layers"))
     supply = [tech.findLayer(name) for name in flow_settings.words(settings, "supply_layers")]
+    top = high.getRoutingLevel()
     check.result("layers", (low.getName(), high.getName()) == ("M2", "M7")
                  and [layer.getName() for layer in supply] == ["M8", "M9"],
                  f"settings: signals {low.getName()} to {high.getName()}, "
                  f"supply only {' '.join(layer.getName() for layer in supply)}")
     minimum = block.getMinRoutingLayer()
     maximum = block.getMaxRoutingLayer()
-    check.result("layers", (minimum, maximum) == (low.getRoutingLevel(), high.getRoutingLevel()),
+    check.result("layers", (minimum, maximum) == (low.getRoutingLevel(), top),
                  f"database routing levels {minimum} to {maximum}")
     clock_maximum = block.getMaxLayerForClock()
-    check.result("layers", 0 < clock_maximum <= high.getRoutingLevel(),
+    check.result("layers", 0 < clock_maximum <= top,
                  f"database clock routing up to level {clock_maximum}")
-    signal_on_supply = 0
-    for net in block.getNets():
-        if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+
+    # Global route guides
+    signal_nets = [net for net in block.getNets() if net.getSigType() not in ("POWER", "GROUND")]
+    guides = 0
+    high_guides = []
+    for net in signal_nets:
+        for guide in net.getGuides():
+            guides += 1
+            if guide.getLayer().getRoutingLevel() > top:
+                high_guides.append(net.getName())
+    if guides:
+        check.result("layers", not high_guides,
+                     f"{guides} route guides, {len(high_guides)} above {high.getName()}"
+                     + (f", such as on {high_guides[0]}" if high_guides else ""))
+    else:
+        check.not_applicable("layers", "no route guides at this stage")
+
+    # Routed signal wires. Only the upper bound is held, because pin access
+    # uses M1, below the router's own range.
+    wired = 0
+    segments = 0
+    vias = 0
+    highest = 0
+    high_wires = collections.Counter()
+    for net in signal_nets:
+        wire = net.getWire()
+        if wire is None:
             continue
-        shapes = odb.dbWireShapeItr()
-        shapes.begin(net.getWire())
-        shape = odb.dbShape()
-        while shapes.next(shape):
-            layer = shape.getTechLayer()
-            if layer is not None and layer.getRoutingLevel() > high.getRoutingLevel():
-                signal_on_supply += 1
-    special = [net.getName() for net in block.getNets() if net.getSigType() not in ("POWER", "GROUND")
-               and any(box.getTechLayer() is not None and box.getTechLayer().getRoutingLevel() > high.getRoutingLevel()
-                       for swire in net.getSWires() for box in swire.getWires())]
-    supply_wires = sum(1 for net in block.getNets() if net.getSigType() in ("POWER", "GROUND")
-                       for swire in net.getSWires() for box in swire.getWires()
-                       if box.getTechLayer() is not None and box.getTechLayer().getName() in
-                       [layer.getName() for layer in supply])
-    check.result("layers", not special and not signal_on_supply and supply_wires > 0,
-                 f"{supply_wires} supply shapes on {' '.join(layer.getName() for layer in supply)}, "
-                 f"{len(special) + signal_on_supply} signal shapes above {high.getName()}")
+        wired += 1
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        step = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(step):
+                shape = step.shape
+                if shape.isVia():
+                    vias += 1
+                else:
+                    segments += 1
+                layer = upper_layer(shape, shape.getTechVia() or shape.getVia())
+                level = layer.getRoutingLevel() if layer is not None else None
+                if level is None or level > top:
+                    high_wires[net.getName()] += 1
+                else:
+                    highest = max(highest, level)
+    if wired:
+        above = sum(high_wires.values())
+        check.result("layers", not high_wires,
+                     f"{wired} of {len(signal_nets)} signal nets routed, {segments} segments and {vias} vias, "
+                     f"highest level {highest}, {above} shapes above {high.getName()}"
+                     + (f", such as on {sorted(high_wires)[0]}" if high_wires else ""))
+    elif routed:
+        check.result("layers", False, f"no routed wires on {len(signal_nets)} signal nets, and --routed asks for them")
+    else:
+        check.not_applicable("layers", f"no routed wires on {len(signal_nets)} signal nets at this stage")
+
+    # Special wires above the signal layers belong to VDD and VSS only
+    supply_shapes = collections.Counter()
+    strays = collections.Counter()
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                layer = upper_layer(box, box.getTechVia() or box.getBlockVia())
+                if layer is not None and layer.getRoutingLevel() <= top:
+                    continue
+                if net.getName() not in ("VDD", "VSS") or net.getSigType() not in ("POWER", "GROUND"):
+                    strays[net.getName()] += 1
+                elif not box.isVia():
+                    supply_shapes[(layer.getName(), net.getName())] += 1
+    counts = [(layer.getName(), name, supply_shapes[(layer.getName(), name)])
+              for layer in supply for name in ("VDD", "VSS")]
+    check.result("layers", not strays and all(count for _, _, count in counts),
+                 ", ".join(f"{name} {count} on {layer}" for layer, name, count in counts)
+                 + f", {sum(strays.values())} special shapes of other nets above {high.getName()}"
+                 + (f", such as on {sorted(strays)[0]}" if strays else ""))
 
 
 # -----------------------------------------------------------------------------
@@ -453,9 +561,12 @@ def main():
     parser.add_argument("database")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--routed", action="store_true", help="fail when no signal net carries a routed wire")
     args = parser.parse_args()
 
     settings = flow_settings.read(args.settings)
+    if not os.path.isfile(args.database):
+        raise FileNotFoundError(f"no database {args.database}")
     db = odb.dbDatabase.create()
     odb.read_db(db, args.database)
     block = db.getChip().getBlock()
@@ -463,15 +574,17 @@ def main():
     print(f"layout checks of {args.database}")
     check_utilization(check, block, settings)
     check_outline(check, block, settings)
+    check_slvt(check, block, settings)
     check_macros(check, block, settings)
     check_pins(check, block, settings)
     check_scan(check, block, settings)
-    check_layers(check, block, settings)
+    check_layers(check, block, settings, args.routed)
     check_supplies(check, block, settings)
+    skipped = f", {check.skipped} not applicable" if check.skipped else ""
     if check.failures and check.failures == check.open:
-        print(f"LAYOUT OPEN ({check.failures} failed, each listed in {args.pending})")
+        print(f"LAYOUT OPEN ({check.failures} failed, each listed in {args.pending}{skipped})")
         return 0
-    print(f"LAYOUT {'FAIL' if check.failures else 'PASS'} ({check.failures} failed)")
+    print(f"LAYOUT {'FAIL' if check.failures else 'PASS'} ({check.failures} failed{skipped})")
     return 1 if check.failures else 0
 
 

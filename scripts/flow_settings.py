@@ -119,7 +119,10 @@ def section(path, title):
 
 def snapshot(path, title, output):
     """Write a section to a file, touching it only when the text changed."""
-    text = section(path, title)
+    write_if_changed(section(path, title), output)
+
+
+def write_if_changed(text, output):
     if os.path.exists(output):
         with open(output) as handle:
             if handle.read() == text:
@@ -129,11 +132,32 @@ def snapshot(path, title, output):
         handle.write(text)
 
 
+def sources(design_json, output):
+    """Write the design part of design.json and a digest of each source.
+
+    The bench entry is left out, so that a new test does not restart
+    synthesis, and sources count by content rather than by date.
+    """
+    import hashlib
+    import json
+    with open(design_json) as handle:
+        design = json.load(handle)
+    design.pop("bench", None)
+    lines = [json.dumps(design, sort_keys=True)]
+    for path in design.get("files", []) + design.get("inc", []):
+        with open(path, "rb") as handle:
+            lines.append(f"{hashlib.sha256(handle.read()).hexdigest()}  {path}")
+    write_if_changed("\n".join(lines) + "\n", output)
+
+
 if __name__ == "__main__":
     import sys
-    if len(sys.argv) != 4 or sys.argv[1] != "section":
-        sys.exit("usage: flow_settings.py section TITLE OUTPUT")
     try:
-        snapshot("flow/settings.tcl", sys.argv[2], sys.argv[3])
-    except (OSError, SettingsError) as error:
+        if len(sys.argv) == 4 and sys.argv[1] == "section":
+            snapshot("flow/settings.tcl", sys.argv[2], sys.argv[3])
+        elif len(sys.argv) == 4 and sys.argv[1] == "sources":
+            sources(sys.argv[2], sys.argv[3])
+        else:
+            sys.exit("usage: flow_settings.py section TITLE OUTPUT | sources DESIGN_JSON OUTPUT")
+    except (OSError, ValueError, SettingsError) as error:
         sys.exit(f"flow_settings.py: {error}")

@@ -201,6 +201,17 @@ def avoid_first_stage_end(chain, first_stage):
 # Stitching
 # -----------------------------------------------------------------------------
 
+def write_chains(path, records):
+    with open(path, "w") as handle:
+        handle.write("# chain clock scan_in scan_out length inversions\n")
+        for index, clock, chain in records:
+            handle.write(f"chain {index} {clock} scan_in[{index}] scan_out[{index}] {len(chain)} {len(chain)}\n")
+        for index, clock, chain in records:
+            for position, inst in enumerate(chain):
+                handle.write(f"flop {index} {position} {inst.getName()}\n")
+
+
+
 def stitch(block, settings, chain_file):
     db = block.getDb()
     core_count = int(settings["scan_chains_core"])
@@ -276,13 +287,7 @@ def stitch(block, settings, chain_file):
         buffer.setPlacementStatus("PLACED")
         records.append((index, clock, chain))
 
-    with open(chain_file, "w") as handle:
-        handle.write("# chain clock scan_in scan_out length inversions\n")
-        for index, clock, chain in records:
-            handle.write(f"chain {index} {clock} scan_in[{index}] scan_out[{index}] {len(chain)} {len(chain)}\n")
-        for index, clock, chain in records:
-            for position, inst in enumerate(chain):
-                handle.write(f"flop {index} {position} {inst.getName()}\n")
+    write_chains(chain_file, records)
 
     lengths = [len(chain) for _, _, chain in records]
     print(f"stitched {len(records)} chains, lengths {min(lengths)} to {max(lengths)}")
@@ -291,15 +296,119 @@ def stitch(block, settings, chain_file):
 
 
 # -----------------------------------------------------------------------------
+# Restitching after the clock tree
+# -----------------------------------------------------------------------------
+
+def read_chains(chain_file):
+    headers = {}
+    members = {}
+    with open(chain_file) as handle:
+        for line in handle:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "chain" and len(words) == 7:
+                headers[int(words[1])] = words[2:]
+            elif words[0] == "flop" and len(words) == 4:
+                members.setdefault(int(words[1]), []).append((int(words[2]), words[3]))
+            else:
+                raise ScanError(f"{chain_file}: cannot read {line.strip()!r}")
+    if not headers or sorted(headers) != sorted(members):
+        raise ScanError(f"{chain_file}: chain headers and flop lists disagree")
+    chains = {}
+    for index, flops in members.items():
+        flops.sort()
+        if [position for position, _ in flops] != list(range(len(flops))) or \
+                len(flops) != int(headers[index][3]):
+            raise ScanError(f"{chain_file}: chain {index} positions are not 0 to {headers[index][3]}")
+        chains[index] = [name for _, name in flops]
+    return headers, chains
+
+
+def remove_dead_repeaters(net):
+    """Remove repeaters left driving nothing once a scan input was moved."""
+    removed = 0
+    while net is not None and net.getBTerms() == [] \
+            and not any(iterm.isInputSignal() for iterm in net.getITerms()):
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or not is_repeater(drivers[0].getInst().getMaster()):
+            break
+        inst = drivers[0].getInst()
+        source = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()][0].getNet()
+        odb.dbInst.destroy(inst)
+        odb.dbNet.destroy(net)
+        removed += 1
+        net = source
+    return removed
+
+
+def restitch(block, settings, chain_file, output_file):
+    stage = "|".join(re.escape(name) for name in flow_settings.words(settings, "sync_first_stage"))
+    first_stage = re.compile(rf"(^|\.)({stage})(\\?\[\d+\\?\])?_reg$")
+    headers, chains = read_chains(chain_file)
+
+    records = []
+    removed = 0
+    links_before = 0
+    links_after = 0
+    for index in sorted(chains):
+        insts = []
+        for name in chains[index]:
+            inst = block.findInst(name)
+            if inst is None:
+                raise ScanError(f"chain {index}: {name} is missing")
+            insts.append(inst)
+        leaf = {inst.getName(): inst.findITerm("CLK").getNet().getName() for inst in insts}
+
+        # Leaves in order of their flops' mean place in the old chain
+        positions = {}
+        for position, inst in enumerate(insts):
+            positions.setdefault(leaf[inst.getName()], []).append(position)
+        rank = {net: sum(places) / len(places) for net, places in positions.items()}
+        chain = sorted(insts, key=lambda inst: (rank[leaf[inst.getName()]], insts.index(inst)))
+        chain = avoid_first_stage_end(chain, first_stage)
+        links_before += sum(leaf[a.getName()] != leaf[b.getName()] for a, b in zip(insts, insts[1:]))
+        links_after += sum(leaf[a.getName()] != leaf[b.getName()] for a, b in zip(chain, chain[1:]))
+
+        old_nets = []
+        for inst in insts:
+            iterm = inst.findITerm("SI")
+            old_nets.append(iterm.getNet())
+            iterm.disconnect()
+        sink = port_net(block, f"scan_out[{index}]")
+        buffers = [iterm.getInst() for iterm in sink.getITerms() if iterm.isOutputSignal()]
+        if len(buffers) != 1:
+            raise ScanError(f"scan_out[{index}] has {len(buffers)} drivers")
+        buffer_input = buffers[0].findITerm("A")
+        old_nets.append(buffer_input.getNet())
+        buffer_input.disconnect()
+
+        source = port_net(block, f"scan_in[{index}]")
+        for inst in chain:
+            inst.findITerm("SI").connect(source)
+            source = output_net(inst, block)
+        buffer_input.connect(source)
+        for net in old_nets:
+            removed += remove_dead_repeaters(net)
+        records.append((index, headers[index][0], chain))
+
+    write_chains(output_file, records)
+
+    print(f"restitched {len(records)} chains by leaf clock net: links between leaves "
+          f"{links_before} before, {links_after} after; {removed} repeaters removed")
+
+
+# -----------------------------------------------------------------------------
 # Command line
 # -----------------------------------------------------------------------------
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("step", choices=["swap", "stitch"])
+    parser.add_argument("step", choices=["swap", "stitch", "restitch"])
     parser.add_argument("input")
     parser.add_argument("output")
     parser.add_argument("--chains", help="chain list written by stitch")
+    parser.add_argument("--chains-out", help="chain list written by restitch")
     args = parser.parse_args()
 
     settings = flow_settings.read()
@@ -309,8 +418,13 @@ def main():
             swap(block, settings)
         else:
             if not args.chains:
-                raise ScanError("stitch needs --chains")
-            stitch(block, settings, args.chains)
+                raise ScanError(f"{args.step} needs --chains")
+            if args.step == "stitch":
+                stitch(block, settings, args.chains)
+            else:
+                if not args.chains_out:
+                    raise ScanError("restitch needs --chains-out")
+                restitch(block, settings, args.chains, args.chains_out)
     except ScanError as error:
         print(f"ERROR scan: {error}")
         sys.exit(1)
