@@ -30,6 +30,9 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > 
 
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set electrical  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+                       + [sta::max_fanout_violation_count]}]
+puts "electrical violations: $electrical"
 
 # -----------------------------------------------------------------------------
 # Repair and incremental route
@@ -37,7 +40,7 @@ set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
 # Only cells that repair adds or resizes move. Their nets lose their wires and
 # are routed again on new guides, and the rest of the routing stays.
-if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin} {
+if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || $electrical > 0} {
     set block [ord::get_db_block]
     set before {}
     foreach inst [$block getInsts] {
@@ -48,6 +51,7 @@ if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin} {
     }
 
     global_route -start_incremental
+    repair_design
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
     detailed_placement
