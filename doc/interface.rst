@@ -87,7 +87,8 @@ state                      ``rst_n`` alone                                ``pres
 subframe in progress       abandoned, no further estimate or decision     continues unchanged
 desc_ready, re_ready       low while the synchronized core reset is       unchanged
                            asserted
-est_valid, dec_valid       low                                            unchanged
+est_valid, dec_valid,      low                                            unchanged
+est_last, dec_last
 re_pass                    0 (none)                                       unchanged
 core configuration copy    kept                                           returns to the register defaults
 working copy of a          discarded with the subframe                    kept until the subframe ends

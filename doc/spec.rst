@@ -311,27 +311,36 @@ first-pass results, 2:1 for the lanes).
 -----------
 
 The outline is a rectangle whose width, along the south edge, is 1.6 times
-its height. It is fixed at RTL freeze from the first routed area, so that the
-final layout reads 46% utilization. Utilization counts every placed cell
-except fill and decap, taps and buffers included, together with the macros,
-over the core area. Until then the planning core is 250 um by 155 um
-(38,750 um2), derived as follows.
+its height, sized so that the final layout reads 46% utilization.
+Utilization counts every placed cell except fill and decap, taps and buffers
+included, together with the macros, over the core area. The outline was
+fixed at RTL freeze from the first routed area, as the following table
+shows.
 
 =====================================================  ============
-item                                                   area (um2)
+item                                                   value
 =====================================================  ============
-six SRAMs (16.72 um by 84 um each)                     8,430
-standard cells at synthesis, scan netlist              7,500
-growth in repair, tree and hold buffers (24%)          1,800
+six SRAMs (16.72 um by 84 um each)                     8,427 um2
+standard cells after global route (run cts_route)      12,900 um2
+routed area, cells and macros                          21,327 um2
+core at 46%                                            46,363 um2
+core, rounded to whole 1.08 um steps                   273.24 um by 170.64 um
+core area                                              46,626 um2
+die (1.08 um margin on each side)                      275.40 um by 172.80 um
 =====================================================  ============
 
-The sum, about 17,700 um2, over 46% gives about 38,500 um2.
+The 1.08 um step is a whole number of sites, rows and M1 tracks. The core
+is 1.601 times as wide as it is high, and the die 1.594 times. The planning
+core of 250 um by 155 um, used up to the first routed pass, read 52.9% at
+placement.
 
 5.2 Regions
 -----------
 
 The floorplan follows the data flow, as the following table shows, with x
-from the west edge of the planning core.
+from the west edge of the planning core. On the frozen core the estimate
+SRAMs keep to the east edge (x 223 to 273) and the other regions keep their
+order.
 
 =================  ===================  ==================================================
 region             place                contents

@@ -458,11 +458,13 @@ module mud_lsfit (
     always_ff @(posedge clk) begin
         if (rst) begin
             est_valid <= 1'b0;
+            est_last  <= 1'b0;
             est_done  <= 1'b0;
         end else begin
             est_done <= (est_valid && est_ready && out_final) || (state == IDLE && detect_done && ncand == 2'd0);
             if (hand_a || hand_b) begin
                 est_valid <= 1'b1;
+                est_last  <= hand_b && word_last;
             end else if (est_ready) begin
                 est_valid <= 1'b0;
             end
@@ -472,7 +474,6 @@ module mud_lsfit (
     always_ff @(posedge clk) begin
         if (hand_a || hand_b) begin
             est_data  <= hand_a ? word_a : word_b_data;
-            est_last  <= hand_b && word_last;
             est_hyp   <= word_hyp;
             out_final <= hand_b && word_last && (word_candidate || ncand == 2'd1);
         end
