@@ -247,9 +247,9 @@ bench:
 mutants:
 	$(SIGNOFF) --only mutants --out build/signoff/mutants
 
-# One build of the bench serves both checks
+# One build of the bench serves every check
 verify:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/verify
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/verify
 
 early: $(BUILD)/3_2_scan.odb
 	$(SIGNOFF) --early $< --out build/signoff/early

@@ -303,7 +303,10 @@ bits        name        meaning
 Counting the rising edge that transfers the last beat of a PRB in the final
 data pass as edge 0, the decision of that PRB is offered (``dec_valid`` high
 with its fields) after edge 16 at the latest, provided that ``dec_ready`` has
-been high since the decision of the previous PRB was offered. The last beat of
+been high since the decision of the previous PRB was offered. When decisions
+are queued behind a stalled ``dec_ready``, a decision is offered after edge
+16 or in the cycle after the previous decision was accepted, whichever is
+later. The last beat of
 the first PRB of a block is the antenna-3 beat of group 1 of symbol 13, and
 that of the second PRB is the antenna-3 beat of group 2 of symbol 13.
 

@@ -333,19 +333,21 @@ def case_corners():
         raise RuntimeError("third co-scheduled user does not pass")
     subframes.append(three)
 
-    # threshold one step either side of a hypothesis's energy
-    for index, passes in enumerate((True, False)):
-        edge = realistic(440, expect=[3], sf=6, first=70, count=4, own_hyp=0, window=3, snr_db=24.0,
-                         own_power_db=-2.0, coupling=0.05, users=[user(3, coverage=1.0)])
-        energy = int(pilot_energies(edge)[3])
-        words = 2 * edge.descriptor.count
-        edge.config.det_thresh = (energy - 1) // words if passes else -(-energy // words)
-        edge.descriptor.tag = 4 + index
-        result = mm.run_subframe(edge)
-        if (3 in result.candidates) != passes:
-            raise RuntimeError(f"threshold edge: candidates {result.candidates}")
-        edge.truth = {"note": f"threshold just {'below' if passes else 'at or above'} the energy of hypothesis 3"}
-        subframes.append(edge)
+    # threshold one step either side of the energy of each hypothesis
+    for seed, hyp, own in ((440, 3, 0), (441, 0, 2), (442, 1, 3), (443, 2, 1)):
+        for index, passes in enumerate((True, False)):
+            edge = realistic(seed, expect=[hyp], sf=6, first=70, count=4, own_hyp=own, window=3, snr_db=24.0,
+                             own_power_db=-2.0, coupling=0.05, users=[user(hyp, coverage=1.0)])
+            energy = int(pilot_energies(edge)[hyp])
+            words = 2 * edge.descriptor.count
+            edge.config.det_thresh = (energy - 1) // words if passes else -(-energy // words)
+            edge.descriptor.tag = 4 + index
+            result = mm.run_subframe(edge)
+            if (hyp in result.candidates) != passes:
+                raise RuntimeError(f"threshold edge of hypothesis {hyp}: candidates {result.candidates}")
+            edge.truth = {"note": f"threshold just {'below' if passes else 'at or above'} the energy of "
+                                  f"hypothesis {hyp}"}
+            subframes.append(edge)
     return subframes
 
 
