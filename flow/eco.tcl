@@ -30,8 +30,9 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > 
 
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set electrical  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-                       + [sta::max_fanout_violation_count]}]
+# The fanout count crashes in this OpenROAD (CheckFanouts::check), and the
+# Liberty sets no fanout limit, so only slew and capacitance are counted
+set electrical  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "electrical violations: $electrical"
 
 # -----------------------------------------------------------------------------
