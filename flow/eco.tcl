@@ -29,64 +29,55 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > 
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $build/5_3_eco_hold_before.rpt
 
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 # The fanout count crashes in this OpenROAD (CheckFanouts::check), and the
 # Liberty sets no fanout limit, so only slew and capacitance are counted
 set electrical  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "electrical violations: $electrical"
 
 # -----------------------------------------------------------------------------
-# Repair and incremental route
+# Threshold swap
 # -----------------------------------------------------------------------------
 
-# Only cells that repair adds or resizes move. Their nets lose their wires and
-# are routed again on new guides, and the rest of the routing stays.
-if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || $electrical > 0} {
+# An incremental detailed route after buffer repair went wrong on this
+# database (over a million markers and 40 GB at 30% of its first pass), so
+# the ECO changes threshold flavours only. The L, SL and R cells share one
+# footprint and pin layout, so no wire moves. Hold misses need buffers and
+# are left to a routed ECO.
+if {$setup_slack < $eco_setup_margin || $electrical > 0} {
     set block [ord::get_db_block]
     set before {}
     foreach inst [$block getInsts] {
-        dict set before [$inst getName] [[$inst getMaster] getName]
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
+        set master [$inst getMaster]
+        dict set before [$inst getName] [list [$master getName] [$master getWidth] [$master getHeight]]
     }
 
-    global_route -start_incremental
-    repair_design
-    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
-    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
-    detailed_placement
+    repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -skip_last_gasp
 
-    set touched {}
+    set swapped 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
+        set master [$inst getMaster]
+        if {![dict exists $before $name]} {
+            error "ECO added $name, which would need routing"
         }
-        if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial]} {
-                    dict set touched [$net getName] $net
-                }
-            }
+        lassign [dict get $before $name] old_master width height
+        if {[$master getWidth] != $width || [$master getHeight] != $height} {
+            error "ECO changed the footprint of $name ($old_master to [$master getName])"
         }
-    }
-    puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
-    foreach net [dict values $touched] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
+        if {[$master getName] ne $old_master} {
+            incr swapped
         }
     }
-    global_route -end_incremental
-    detailed_route -output_drc $build/5_3_eco_drc.rpt -verbose 1
-    set violations [detailed_route_num_drvs]
-    puts "ECO detailed route violations: $violations"
-    if {$violations > 0} {
-        write_db $build/5_3_eco_failed.odb
-        error "ECO route left $violations violations, see $build/5_3_eco_drc.rpt"
+    if {[llength [$block getInsts]] != [dict size $before]} {
+        error "ECO removed cells"
     }
+    puts "ECO: $swapped cells changed threshold flavour"
+
+    puts "after ECO"
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns -max
+    report_tns -min
 } else {
     puts "ECO: no repair needed"
 }

@@ -159,10 +159,7 @@ set hold_margin       10
 # ECO
 # -----------------------------------------------------------------------------
 
-# Extracted parasitics read within a few ps of sign-off, so the hold margin
-# shrinks to half that of the tree stage
 set eco_setup_margin  0
-set eco_hold_margin   5
 
 # -----------------------------------------------------------------------------
 # Final
