@@ -51,6 +51,9 @@ if {$setup_slack < $eco_setup_margin || $electrical > 0} {
         dict set before [$inst getName] [list [$master getName] [$master getWidth] [$master getHeight]]
     }
 
+    # The global router must be live, or a swap crashes in its callback
+    # (GlobalRouter::addDirtyNet). Its guides are not used again.
+    global_route -start_incremental
     repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -skip_last_gasp
 
     set swapped 0
