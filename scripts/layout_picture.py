@@ -20,7 +20,11 @@ def kind(inst):
         return "macro"
     if master.getType() in ("CORE_WELLTAP", "ENDCAP") or master.getName().startswith("TAPCELL"):
         return "tap"
+    if master.getName().startswith(("FILLER", "DECAP")):
+        return None
     name = inst.getName()
+    if name.startswith(("clkbuf", "delaybuf", "clkload")):
+        return "clock_tree"
     return name.split(".")[0] if "." in name else "top"
 
 
@@ -33,7 +37,7 @@ def dump(database, listing):
     with open(listing, "w") as handle:
         handle.write(f"die {die.xMin()} {die.yMin()} {die.xMax()} {die.yMax()}\n")
         for inst in block.getInsts():
-            if not inst.isPlaced():
+            if not inst.isPlaced() or kind(inst) is None:
                 continue
             box = inst.getBBox()
             handle.write(f"{kind(inst)} {box.xMin()} {box.yMin()} {box.xMax()} {box.yMax()}\n")

@@ -62,6 +62,20 @@ from   = ["u_cdc.report_*"]
 reason = "status report held on clk from the request toggle until its acknowledge, taken on pclk when the synchronized request changes"
 
 # -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["dec_data[15]", "dec_data[23]", "dec_data[29]", "dec_data[30]", "dec_data[31]"]
+reason = "unused bits of the decision word, 0 by the interface specification (decision word fields)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_addr[0]", "apb_addr[1]"]
+reason = "registers are word aligned, and the interface specification ignores the two low address bits"
+
+# -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 
