@@ -76,6 +76,18 @@ if {$setup_slack < $eco_setup_margin || $electrical > 0} {
     }
     puts "ECO: $swapped cells changed threshold flavour"
 
+    # The router's callback drops the wires of every net on a swapped cell,
+    # so the swaps are written out and applied to the routed database in a
+    # session of their own (scripts/eco_apply.py)
+    set handle [open $build/5_3_eco_swaps.txt w]
+    foreach inst [$block getInsts] {
+        set old_master [lindex [dict get $before [$inst getName]] 0]
+        if {[[$inst getMaster] getName] ne $old_master} {
+            puts $handle "[$inst getName] $old_master [[$inst getMaster] getName]"
+        }
+    }
+    close $handle
+
     puts "after ECO"
     report_worst_slack -max
     report_worst_slack -min
@@ -83,7 +95,5 @@ if {$setup_slack < $eco_setup_margin || $electrical > 0} {
     report_tns -min
 } else {
     puts "ECO: no repair needed"
+    close [open $build/5_3_eco_swaps.txt w]
 }
-
-global_connect
-write_db $build/5_3_eco.odb
