@@ -159,3 +159,27 @@ severity, the fix and the test or run that covers it.
        report. The configuration handshake keeps its toggle, because its
        core half is reset long before the APB side can send again.
      - bench run reset_both (core reset at every cycle of a report)
+
+2. Status
+=========
+
+Every finding's covering test or run was made on the first full pass and
+the frozen RTL, as the following table shows.
+
+==========================  =====================================================
+findings                    result
+==========================  =====================================================
+O1, O2, O3, O4, L1 to L5,   the bench runs named above pass on the frozen RTL
+R1 to R6, B1                (sign-off bench check), and the first pass's bench
+                            passes on its synthesized and final netlists
+                            (gatesim check); the model tests pass
+O3, B1                      the subframe takes 36,119 cycles with one lane, a
+                            listed miss of the locked 20,000
+B2                          the grid check of the CI placement and sign-off's
+                            grid check of the first pass pass
+B3                          the first pass read 38.2 mW at TT on the workload
+                            and 0.61% of static drop, with each SRAM at its
+                            Liberty power plus the 2 mW assumed (estimates)
+B4                          the final layout reads 45.37% utilization on the
+                            sized outline, against 46%
+==========================  =====================================================

@@ -10,10 +10,12 @@ eridanus-mud flow runs
 1. Runs
 =======
 
-The flow runs on 8 threads from ``make``, each stage writing its database
-under ``build/mud/``. The following table lists the runs so far. Timing is at
-SS with the SDC's derates and ideal clocks, hold at FF, and the overflow is
-global placement's routability estimate (no global route was run).
+The flow runs on 8 threads from ``make`` (detailed route on 12), each stage
+writing its database under ``build/mud/``. The following table lists the
+runs so far. Timing is setup at SS and hold at FF with the SDC's derates,
+with ideal clocks at placement and propagated ones after the tree. The
+overflow is global placement's routability estimate where no global route
+was run. The first pass gives sign-off's figures on extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -59,6 +61,22 @@ global placement's routability estimate (no global route was run).
      - 0 (global route)
      - not run
      - 21,327
+   * - ``first_pass``
+     - 6_final, GDS, sign-off
+     - -24.2
+     - -0.572
+     - -9.9 (func), -300 (shift)
+     - 0 (global route)
+     - 0 (detailed route), DRC pass
+     - 21,154
+   * - ``first_pass`` frozen RTL
+     - 5_1_grt
+     - -5.0
+     - -0.019
+     - 7.2
+     - 0 (global route)
+     - not run
+     - 21,008
 
 2. Records
 ==========
@@ -69,3 +87,6 @@ global placement's routability estimate (no global route was run).
   against the planned 48,000, and 52% utilization after global placement.
 - ``cts_route.rst``: the clock tree and global route of the one-lane
   placement, with propagated clocks and no routing overflow.
+- ``first_pass.rst``: the first pass to GDS and the full sign-off run on the
+  sized outline, with the restitched scan chains, the SRAM gate branches,
+  the threshold-swap ECO and the frozen RTL's confirmation run.

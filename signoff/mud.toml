@@ -32,14 +32,9 @@ sdc  = ["constraints/shift.sdc"]
 # Crossings
 # -----------------------------------------------------------------------------
 
-# Test mode takes each reset pin past its synchronizers, so the shift mode
-# gets an entry of its own ahead of the functional one
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "presetn"]
-modes  = ["shift"]
-reason = "test mode routes each reset pin past its synchronizers to the registers of both clocks, and the tester holds it steady while the chains shift"
-
+# Test mode takes each reset pin past its synchronizers, but the shift mode
+# only shifts the chains and is not searched for crossings, so the reset
+# entry names the functional mode alone
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "presetn"]

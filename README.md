@@ -8,58 +8,84 @@ estimate per PRB, streams the estimates out, and decides per PRB whether
 each candidate is present and which modulation it uses. It holds six
 256x128 SRAMs and an APB3 register port on its own clock.
 
-![Placement of mud](runs/placement_one_lane.png)
+![Routed layout of mud, first full pass](runs/first_pass.png)
 
 The specification is in `doc/`: the design (`spec.rst`), the ports,
 protocols and registers (`interface.rst`), the bit-exact algorithm
 (`algorithm.rst`) and the review table (`design_review.rst`).
 
+## Outline and RTL freeze
+
+The outline is fixed at a core of 273.24 um by 170.64 um (46,626 um2, 1.601:1)
+inside a die of 275.40 um by 172.80 um (47,589 um2), sized from the first
+routed area (`doc/spec.rst`, section 5.1). RTL freeze starts at commit
+c3217ed. Later RTL changes need a reason from a report, a review or a failing
+test, recorded in `runs/`.
+
 ## Status
 
-The figures below come from the RTL of commit 2ac7f5e with the flow and
-constraints of commit c98c1e5 (placement) and the clock tree and global
-route scripts of commit 63f0b50, in the runs named in the last column (records
-in `runs/`). The design has been taken through clock tree and global route.
-No detailed route, GDS or full sign-off run exists yet, so it is not signed
-off.
+The layout figures come from the first full pass (record
+`runs/first_pass.rst`): the RTL of commit 9c23b49, one change before the
+freeze, with the flow scripts of commit af42575, taken through detailed
+route, ECO, fill and GDS and the full `signoff run`. The frozen RTL
+(c3217ed) has been taken through global route only. The design is not
+signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV, 28 ps uncertainty | 941 ps, WNS >= 0 | +1.8 ps after placement, ideal clocks | `placement_one_lane` |
-| hold at FF, 8 ps uncertainty | >= 0 | +6.3 ps after placement, ideal clocks | `placement_one_lane` |
-| setup and hold after clock tree and global route | >= 0 | setup -5.9 ps, hold +9.3 ps, 0 overflow (**open**) | `cts_route` |
+| core clock, setup at SS, 5% OCV, 28 ps uncertainty | 941 ps, WNS >= 0 | -24.2 ps at SS in func, 49 endpoints from `dec_ready` into the decision queue (**open**) | `first_pass` sign-off |
+| hold at FF, 8 ps uncertainty | >= 0 | -9.9 ps at FF in func on 10 scan inputs, -300 ps in shift from `presetn` (**open**) | `first_pass` sign-off |
+| detailed route | no violation | 0 violations after 1 h 36 min on 12 threads | `first_pass` |
 | cycles per 20 MHz subframe, two candidates | 20,000 (two lanes) | 36,119 with one lane (**open**) | bench workload |
 | decision latency | 16 cycles | 16 cycles with one lane | bench, every run |
-| cells | about 48,000 | 92,374 at synthesis with one lane, 129,745 with two (**open**) | `synthesis` |
-| utilization on a 1.6:1 outline | 46% | 52.9% at placement on the planning core (**open**) | `placement_one_lane` |
-| SLVT share | at most 32% | 31% at synthesis | `synthesis` |
-| pins, macros, scan chains, layers | as specified | all pass `scripts/check_layout.py` | `placement_one_lane` |
-| IR drop, power, DRC, LVS, routing | sign-off limits | not run | |
+| cells | about 48,000 | 92,368 at synthesis with one lane (**open**) | `synthesis`, sign-off size |
+| utilization on a 1.6:1 outline | 46% | 45.37% on the final layout | `first_pass`, `check-final` |
+| SLVT share | at most 32% | 27.58% of cells on the final layout | `first_pass`, `check-final` |
+| pins, macros, keep-outs, chains, layers | as specified | all pass `scripts/check_layout.py --routed` | `first_pass` |
+| scan shift through all 16 chains | every chain flushes | pass on the final netlist | `make scan-flush` |
+| control outputs known after reset | no X | `est_last` unknown on the first pass (**fixed at freeze**, pass on the frozen placement) | `make xcheck` |
+| coverage of lines and branches | 90% | 100% lines, 99.82% branches | `make verify` |
+| mutants | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | `make verify` |
+| IR drop, power, DRC, LVS, routing | sign-off limits | IR drop 0.58% (VDD) and 0.61% (VSS) at 38.2 mW (TT, estimates on the SRAMs' abstract views); routing, grid, DRC and LVS pass; 70 pins over the 0.32 ns slew limit at SS (**open**) | `first_pass` sign-off |
 
 Closed: the specification, the reference model with its cases, the RTL of
-every unit, the testbench (twelve runs, all passing in the sign-off tool's
-bench check), the constraints of both modes, and the flow through placement
-with setup and hold met at placement.
+every unit (frozen), the testbench (twelve runs, coverage and mutants
+passing), the constraints of both modes, the flow from RTL to GDS with its
+ECO stage, the own scripts (final layout check, scan flush, reset X check,
+each with a fault target), and the outline.
 
-Open, and listed in `signoff/pending`:
-- The cell count is 1.9 times the plan with one lane. Trial synthesis set
-  `LANES = 1`, the count nearest the planned size, so the subframe takes
+Open (the first five are rows of `signoff/pending`, with their figures):
+- Cells and throughput. The RTL is 92,368 cells at synthesis with one lane,
+  1.9 times the planned 48,000, so `LANES = 1` and the subframe takes
   36,119 cycles. That meets the plan's one-lane ceiling of 36,500 but not
   the locked 20,000, which holds for two lanes.
-- Utilization is above 46% on the planning core. The outline is resized at
-  RTL freeze from the first routed area.
-- After the clock tree and global route, setup misses by 5.9 ps in the
-  lane, and the clock tree's 325 ps spread on `clk` cost 6,743 hold
-  buffers. Detailed route, fill and GDS scripts exist but have not run.
-- The full sign-off run, the scan shift and four-state simulations, and
-  coverage have not been run.
+- Timing of the first pass (sign-off `slack`): setup -24.2 ps on an input
+  path, hold -9.9 ps on scan inputs in func, and -300 ps in shift from
+  `presetn` into the configuration handshake. The ECO stage only swaps
+  threshold flavours, since an incremental detailed route after buffer
+  repair did not work on this database, so no buffer was added after
+  routing.
+- Slew (sign-off `electrical`): 70 pins over 0.32 ns at SS, for the same
+  reason.
+- RTL against the final netlist (sign-off `rtl`): 415 registers and 116
+  SRAM inputs read as different, with 70 RTL registers unpaired, while
+  `equiv` and gatesim pass. Not yet diagnosed.
+- The reset X check failed on the first pass's netlist (`est_last`). The
+  fix is in the frozen RTL, whose placed netlist passes, but the frozen RTL
+  has not been routed.
+- The frozen RTL has been taken through global route only, so the routed
+  design does not yet come from `make signoff` on a clean checkout.
+- The sign-off DRC ran on 101 of 504 windows, LVS traced metal to pins with
+  no device deck, and the IR drop was fed at the 13 supply pin shapes of
+  each rail, as the command does by default.
 
 ## Tools
 
 The project needs these installed tools: `signoff` (the project's sign-off
-command), Yosys with `read_slang`, OpenROAD, Verilator, KLayout for the
-layout picture, and Python 3 with numpy and pytest. The ASAP7 platform is
-read from `$FLOW_HOME/platforms/asap7`.
+command), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog
+(`iverilog`, apt package `iverilog`) for the netlist simulations, KLayout
+for the GDS and the layout picture, and Python 3 with numpy and pytest. The
+ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 ## Commands
 
@@ -68,32 +94,36 @@ The test command, which `.ci/run` calls, is:
     make ci
 
 It runs the model tests, checks that the committed cases match their
-generator, runs `signoff run signoff/mud.toml --only lock,design,bench,mutants`,
-takes the design through global placement and scan
-stitching, checks the placed layout and power grid, and runs
-`signoff run --early` on the placed database. Other targets:
+generator, runs `signoff run signoff/mud.toml --only
+lock,design,bench,coverage,mutants`, takes the design through global
+placement and scan stitching, checks the placed layout and power grid, and
+runs `signoff run --early` on the placed database. Other targets:
 
 | target | result |
 |---|---|
+| `make signoff` | the whole flow to GDS, the own checks and the full `signoff run` |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages under `build/mud/`, each restarting from the stage whose inputs changed (`route` and `final` not yet run) |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages under `build/mud/`, each restarting from the stage whose inputs changed |
 | `make check-layout`, `check-grid` | floorplan, pin, macro, scan, layer and supply checks of the placed design |
-| `make check-layout-fault` | shows that the layout check fails on spoiled databases |
+| `make check-final`, `scan-flush`, `xcheck` | the own checks of the final layout and netlist |
+| `make check-layout-fault`, `check-final-fault`, `scan-flush-fault`, `xcheck-fault` | show that each own check fails on a spoiled input |
 | `make picture` | the placement picture |
 
-`THREADS` (default 8) sets the tools' thread count, and `BUILD` the build
-folder.
+`THREADS` (default 8) sets the tools' thread count and `BUILD` the build
+folder. Detailed route always runs on 12 threads, since it repeats exactly
+only at one thread count. Synthesis restarts when the RTL's text changes,
+and later stages by the dates of their inputs.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, top `mud.sv` |
-| `tb/` | top-level testbench and the SRAM simulation model |
+| `tb/` | top-level testbench, SRAM model, netlist simulations (`tb/netlist/`) |
 | `model/` | bit-exact Python model, case generator and model tests |
 | `tests/cases/` | generated testbench cases (written by `model/gen_cases.py`) |
 | `constraints/` | SDC of the functional and scan shift modes |
-| `flow/`, `scripts/` | Yosys and OpenROAD stage scripts, scan and layout scripts |
+| `flow/`, `scripts/`, `mk/` | Yosys and OpenROAD stage scripts, scan, ECO, layout and netlist scripts |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification |
-| `runs/` | table and records of flow runs |
+| `runs/` | table and records of flow runs, sign-off figures |
