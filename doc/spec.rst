@@ -89,7 +89,7 @@ unit                 function                                                   
 ===================  ===========================================================  ======
 mud                  top level, wiring only, parameter ``LANES``                  0
 mud_seq              subframe sequencer, pass control, ``re_pass``, status        800
-mud_desc             descriptor and configuration working copy, legality check   300
+mud_desc             descriptor and configuration working copy, legality check    300
 mud_re_ingress       RE input register at the pins, beat counters, ``re_ready``   500
 mud_gold             Gold sequence generator, jump by constant matrices (two)     1,500
 mud_despread         pilot removal and cover for four hypotheses, pilot SRAM      5,000
@@ -163,38 +163,38 @@ xfer_final          1      combinational: the final beat of the pass is
 
 The remaining signals are listed in the following table.
 
-====================  =====  ==============  ==============================================
-signal                width  driver          meaning
-====================  =====  ==============  ==============================================
-pass                  2      mud_seq         the pass shown on ``re_pass``
-subframe_start        1      mud_seq         pulse, a legal subframe starts
-pilot_symbol_ready    1      mud_despread    the first beat of the next pilot symbol can
-                                             be taken (level, until it is)
-data_block_ready      1      mud_decide      the first beat of the next data block can be
-                                             taken (estimates of the block fetched and
-                                             room for its decisions)
-detect_done           1      mud_detect      pulse, candidates are valid
-ncand                 2      mud_detect      number of candidates, held to the next
-                                             subframe
-cand_hyp0, cand_hyp1  2      mud_detect      candidates' hypotheses
-free_hyp              2      mud_detect      a hypothesis that is neither own nor
-                                             candidate, for first-pass results
-fit_stored0,          7      mud_lsfit       PRBs of the allocation, from the first, whose
-fit_stored1                                  both estimate words are in SRAM
-est_done              1      mud_lsfit       every estimate word of the subframe has been
-                                             transferred
-lane_est_req          1      mud_corner_turn estimate SRAM read, with lane_est_cand and
-                                             lane_est_addr, data one cycle later
-est_rdata0,           128    SRAM            estimate SRAM outputs
+====================  =====  ===============  ==============================================
+signal                width  driver           meaning
+====================  =====  ===============  ==============================================
+pass                  2      mud_seq          the pass shown on ``re_pass``
+subframe_start        1      mud_seq          pulse, a legal subframe starts
+pilot_symbol_ready    1      mud_despread     the first beat of the next pilot symbol can
+                                              be taken (level, until it is)
+data_block_ready      1      mud_decide       the first beat of the next data block can be
+                                              taken (estimates of the block fetched and
+                                              room for its decisions)
+detect_done           1      mud_detect       pulse, candidates are valid
+ncand                 2      mud_detect       number of candidates, held to the next
+                                              subframe
+cand_hyp0, cand_hyp1  2      mud_detect       candidates' hypotheses
+free_hyp              2      mud_detect       a hypothesis that is neither own nor
+                                              candidate, for first-pass results
+fit_stored0,          7      mud_lsfit        PRBs of the allocation, from the first, whose
+fit_stored1                                   both estimate words are in SRAM
+est_done              1      mud_lsfit        every estimate word of the subframe has been
+                                              transferred
+lane_est_req          1      mud_corner_turn  estimate SRAM read, with lane_est_cand and
+                                              lane_est_addr, data one cycle later
+est_rdata0,           128    SRAM             estimate SRAM outputs
 est_rdata1
-res_req, res_we,      ..     mud_decide      first-pass result SRAM access (on
-res_addr, res_wdata                          ``free_hyp``), through the pilot port mux
-fit_req, fit_hyp,     ..     mud_lsfit       pilot SRAM read for the fit, through the
-fit_addr                                     pilot port mux
-pilot_rdata           512    SRAM            the four pilot SRAM outputs
-dec_done              1      mud_decide      the last decision of the subframe was
-                                             transferred
-====================  =====  ==============  ==============================================
+res_req, res_we,      ..     mud_decide       first-pass result SRAM access (on
+res_addr, res_wdata                           ``free_hyp``), through the pilot port mux
+fit_req, fit_hyp,     ..     mud_lsfit        pilot SRAM read for the fit, through the
+fit_addr                                      pilot port mux
+pilot_rdata           512    SRAM             the four pilot SRAM outputs
+dec_done              1      mud_decide       the last decision of the subframe was
+                                              transferred
+====================  =====  ===============  ==============================================
 
 The resets, the configuration copy and the status report pass between the
 control units through the signals in the following table. Signals of
