@@ -110,10 +110,12 @@ set clk_sync_first [get_pins {
     u_cdc.u_config_request_sync.stage_1_reg/D
     u_cdc.u_status_acknowledge_sync.stage_1_reg/D
 }]
+# Registers go by their names in the flat netlist: one that drives a unit's
+# output port takes the name of the top's net (cfg_thresh, report_tag)
 set config_core [get_pins {
-    u_cdc.cfg_thresh*_reg/D
-    u_cdc.cfg_pres*_reg/D
-    u_cdc.cfg_window*_reg/D
+    cfg_thresh*_reg/D
+    cfg_pres*_reg/D
+    cfg_window*_reg/D
 }]
 
 # The configuration request and the status acknowledge are toggles into
@@ -136,7 +138,7 @@ set pclk_sync_first [get_pins {
     u_cdc.u_config_acknowledge_sync.stage_1_reg/D
     u_cdc.u_status_request_sync.stage_1_reg/D
 }]
-set status_core [get_pins u_cdc.report_*_reg/CLK]
+set status_core [get_pins report_*_reg/CLK]
 
 # The same scheme into pclk. The report registers are loaded on the status
 # request's edge and hold until the acknowledge, and the APB side reads them

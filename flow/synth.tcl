@@ -14,9 +14,18 @@ set build $::env(BUILD)
 set lib_dir $platform_dir/lib/NLDM
 set liberty_files {}
 foreach flavour $vt_flavours {
-    lappend liberty_files {*}[lsort [glob $lib_dir/asap7sc7p5t_*_${flavour}VT_SS_nldm_2*.lib*]]
+    set flavour_files {}
+    foreach {family date} $liberty_families {
+        set stem $lib_dir/asap7sc7p5t_${family}_${flavour}VT_SS_nldm_$date
+        set found [glob -nocomplain $stem.lib $stem.lib.gz]
+        if {[llength $found] != 1} {
+            error "no single Liberty file for $stem"
+        }
+        lappend flavour_files [lindex $found 0]
+    }
+    lappend liberty_files {*}[lsort $flavour_files]
 }
-set flop_liberty [lindex [glob $lib_dir/asap7sc7p5t_SEQ_[lindex $vt_flavours 0]VT_SS_nldm_2*.lib] 0]
+set flop_liberty [lindex [glob $lib_dir/asap7sc7p5t_SEQ_[lindex $vt_flavours 0]VT_SS_nldm_[dict get $liberty_families SEQ].lib] 0]
 set macro_liberty $lib_dir/$macro_master.lib
 
 set liberty_args {}
@@ -97,13 +106,41 @@ puts "Clock period for mapping: $clock_period ps"
 # Generic synthesis
 # -----------------------------------------------------------------------------
 
-# Every module is mapped on its own, so the cell count per unit can be read
-# before flattening. Equal registers in different lanes are kept apart too.
+# Coarse and fine synthesis run on each module apart
 synth -top $design_name -noabc -run :fine
 opt -purge
 synth -top $design_name -noabc -run fine:check
 chformal -remove
 delete t:\$print
+
+# -----------------------------------------------------------------------------
+# Cell count per unit
+# -----------------------------------------------------------------------------
+
+# A copy of the hierarchical design is mapped module by module, only for the
+# count of cells in each unit
+design -push-copy
+dfflibmap -liberty $flop_liberty {*}$dont_use_args
+opt
+setundef -zero
+abc -script flow/abc_delay.script -D $clock_period {*}$liberty_args {*}$dont_use_args
+opt_clean -purge
+tee -o $build/1_synth_stat.rpt stat -top $design_name {*}$liberty_args -liberty $macro_liberty
+design -pop
+
+# -----------------------------------------------------------------------------
+# Register names
+# -----------------------------------------------------------------------------
+
+# The design is flattened before the registers are named, so that each
+# register takes the name of the net that it drives as the flat RTL names
+# it: a register behind an output port takes its parent's net name (fit_stored0
+# rather than u_lsfit.fit_stored0). Named inside their modules, 88 registers
+# had no partner when sign-off compared the netlist with the RTL, and 415
+# registers' next states read as different.
+flatten
+opt_clean -purge
+splitnets
 yosys rename -wire -suffix _reg t:\$_*DFF* t:\$_DLATCH*
 opt_clean -purge
 
@@ -130,17 +167,9 @@ opt_clean -purge
 setattr -set keep 1 t:$macro_master t:ICG*
 
 # -----------------------------------------------------------------------------
-# Cell count per unit
-# -----------------------------------------------------------------------------
-
-tee -o $build/1_synth_stat.rpt stat -top $design_name {*}$liberty_args -liberty $macro_liberty
-
-# -----------------------------------------------------------------------------
 # Flat netlist
 # -----------------------------------------------------------------------------
 
-flatten
-opt_clean -purge
 insbuf -buf {*}$pass_buffer
 check -assert -mapped
 tee -o $build/1_synth_flat.rpt stat {*}$liberty_args -liberty $macro_liberty

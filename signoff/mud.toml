@@ -48,12 +48,12 @@ reason = "request and acknowledge toggles of the configuration and status handsh
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_apb_regs.reg_det_thresh*", "u_apb_regs.reg_pres_thresh*", "u_apb_regs.reg_window*"]
+from   = ["reg_det_thresh*", "reg_pres_thresh*", "reg_window*"]
 reason = "configuration held on pclk from the request toggle until its acknowledge, taken on clk when the synchronized request changes"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_cdc.report_*"]
+from   = ["report_*"]
 reason = "status report held on clk from the request toggle until its acknowledge, taken on pclk when the synchronized request changes"
 
 # -----------------------------------------------------------------------------
