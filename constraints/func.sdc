@@ -59,10 +59,10 @@ if {$free_test_inputs} {
 
 # With test_mode live, the reset pins also reach every register of both
 # clocks through the test bypass, a path that only scan patterns use. One
-# shift period bounds it, and hold is kept inside each pin's own domain,
-# where the shift mode times it too.
+# shift period bounds its setup. Its hold is timed in both clocks, as the
+# shift mode times it, so that the flow repairs a reset pin's hold into the
+# other clock's registers too (the shift mode budgets each pin from its own
+# clock's mean arrival).
 if {$free_test_inputs} {
     set_max_delay -ignore_clock_latency 10000 -from [get_ports {rst_n presetn}]
-    set_false_path -hold -from [get_ports rst_n]   -to [get_clocks pclk]
-    set_false_path -hold -from [get_ports presetn] -to [get_clocks clk]
 }

@@ -5,7 +5,7 @@
 
 source flow/load.tcl
 read_db $build/4_2_restitch.odb
-load_timing
+load_timing 0
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
 set_wire_rc -clock -layer $clock_wire_layer
@@ -14,11 +14,11 @@ set_wire_rc -clock -layer $clock_wire_layer
 # Propagated clocks
 # -----------------------------------------------------------------------------
 
-# Port budgets count from the mean clock arrival once the tree is built
+# Port budgets count from the mean clock arrival once the tree is built,
+# taken on the placement's parasitics
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-
 estimate_parasitics -placement
+read_constraints
 report_clock_skew -setup > $build/4_cts_clock.rpt
 report_clock_skew -hold >> $build/4_cts_clock.rpt
 report_clock_latency >> $build/4_cts_clock.rpt

@@ -6,7 +6,7 @@
 source flow/load.tcl
 read_db $build/5_3_eco.odb
 set ::clock_tree_built 1
-load_timing
+load_timing 0
 
 # -----------------------------------------------------------------------------
 # Fill
@@ -35,6 +35,7 @@ write_spef $build/6_final.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $build/6_final.spef
 }
+read_constraints
 
 report_units $build/6_final_units.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded > $build/6_final_setup.rpt

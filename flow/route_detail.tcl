@@ -13,14 +13,4 @@ read_db $build/5_1_grt.odb
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 detailed_route -output_drc $build/5_2_drt_drc.rpt -output_maze $build/5_2_drt_maze.log \
     -drc_report_iter_step 5 -verbose 1
-
-# A routed database with violations is kept for inspection under its own
-# name, and the stage fails
-set violations [detailed_route_num_drvs]
-puts "detailed route violations: $violations"
-if {$violations > 0} {
-    write_db $build/5_2_drt_failed.odb
-    error "detailed route left $violations violations, see $build/5_2_drt_drc.rpt"
-}
-
-write_db $build/5_2_drt.odb
+write_routed 5_2_drt

@@ -6,7 +6,7 @@
 source flow/load.tcl
 read_db $build/4_cts.odb
 set ::clock_tree_built 1
-load_timing
+load_timing 0
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
 
@@ -17,7 +17,9 @@ set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
 # An overflow stops the stage (GRT-0119), and the congestion report shows where
 global_route -congestion_report_file $build/5_1_grt_congestion.rpt -verbose
 
+# Port budgets on the global route's parasitics
 estimate_parasitics -global_routing
+read_constraints
 report_units $build/5_1_grt_units_before.rpt
 puts "before repair"
 report_worst_slack -max
@@ -30,7 +32,7 @@ report_tns -min
 # -----------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement

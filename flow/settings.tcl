@@ -18,6 +18,11 @@ set apb_clock     pclk
 
 # The first flavour gives the flops and the clock buffers
 set vt_flavours   {L SL R}
+
+# Each cell family with the date of the Liberty release that the platform
+# names; the kit also ships a later FF release of the RVT SIMPLE family,
+# which the flow must not read beside it
+set liberty_families {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
 set macro_master  fakeram_256x128
 
 set dont_use_cells {
@@ -154,12 +159,21 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set macro_clock_gate  ICGx4_ASAP7_75t_L
 set setup_margin      0
 set hold_margin       10
+# Routed nets come out longer than the global router's estimate: slew and
+# capacitance are repaired with room to spare after global route
+set slew_margin       20
+set cap_margin        10
 
 # -----------------------------------------------------------------------------
 # ECO
 # -----------------------------------------------------------------------------
 
-set eco_setup_margin  0
+# The ECO repairs on extracted parasitics, with margins for the nets that
+# the global router only estimates until they are routed again
+set eco_setup_margin  5
+set eco_hold_margin   5
+set eco_slew_margin   10
+set eco_cap_margin    10
 
 # -----------------------------------------------------------------------------
 # Final
