@@ -159,6 +159,10 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set macro_clock_gate  ICGx4_ASAP7_75t_L
 set setup_margin      0
 set hold_margin       10
+# The first pass's hold at FF fell by up to 18 ps from global route to the
+# routed layout (+7.9 to -9.9 ps, on scan links), so the repair after global
+# route keeps 20 ps
+set route_hold_margin 20
 # Routed nets come out longer than the global router's estimate: slew and
 # capacitance are repaired with room to spare after global route
 set slew_margin       20
