@@ -150,11 +150,12 @@ $(BUILD)/5_2_drt.odb: $(BUILD)/5_1_grt.odb flow/route_detail.tcl $(LOAD) \
                       $(call section,design libraries routing)
 	$(call stage,5_2_drt,THREADS=$(ROUTE_THREADS) $(ODB_TCL) flow/route_detail.tcl)
 
-# Repair on extracted parasitics, then an incremental detailed route of the
-# changed nets at the pinned thread count
-$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_drt.odb flow/eco.tcl $(LOAD) $(SDC_DEPS) \
+# Threshold swaps on extracted parasitics, applied to the routed database in
+# a plain session
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_drt.odb flow/eco.tcl scripts/eco_apply.py $(LOAD) $(SDC_DEPS) \
                       $(call section,design libraries routing eco)
-	$(call stage,5_3_eco,ROUTE_THREADS=$(ROUTE_THREADS) $(ODB_TCL) flow/eco.tcl)
+	$(call stage,5_3_eco,$(ODB_TCL) flow/eco.tcl && \
+	    $(ODB_PY) scripts/eco_apply.py $(BUILD)/5_2_drt.odb $(BUILD)/5_3_eco_swaps.txt $@)
 
 $(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb flow/final.tcl $(LOAD) $(SDC_DEPS) \
                       $(call section,design libraries routing clock_tree final)

@@ -1,33 +1,37 @@
 # -----------------------------------------------------------------------------
 # eco.tcl
-# Timing and electrical ECO on the routed database
+# Timing ECO on the routed database: threshold swaps only
 # -----------------------------------------------------------------------------
+
+# The L, SL and R flavours of a cell share one footprint and pin layout, so a
+# swap moves no wire. A routed ECO with new buffers does not work here: the
+# detailed router then routes the whole design again in its first pass (over
+# a million markers and 40 GB at 30% of it), so slew and hold are repaired
+# with margins before detailed route, and the ECO only swaps flavours: faster
+# ones for setup (the resizer's swap move), slower ones for hold (below).
 
 source flow/load.tcl
 read_db $build/5_2_drt.odb
 set ::clock_tree_built 1
 load_timing 0
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
 
 # -----------------------------------------------------------------------------
 # Extracted timing
 # -----------------------------------------------------------------------------
 
+# The SDC is read after the SPEF, so that the port budgets count from the
+# routed clock arrivals
 define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/5_3_eco_before.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/5_3_eco_before.spef
+}
+read_constraints
 
-# The SDC is read after the first extraction, so that the port budgets count
-# from the routed clock arrivals
-proc extracted_timing {tag} {
-    global build platform_dir
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $build/5_3_eco_$tag.spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $build/5_3_eco_$tag.spef
-    }
-    if {$tag eq "before"} {
-        read_constraints
-    }
+proc report_eco {tag} {
+    global build
     puts "ECO, $tag"
     report_worst_slack -max
     report_worst_slack -min
@@ -35,155 +39,157 @@ proc extracted_timing {tag} {
     report_tns -min
     # The fanout count crashes in this OpenROAD (CheckFanouts::check), and
     # the Liberty sets no fanout limit, so only slew and capacitance count
-    set slew [sta::max_slew_violation_count]
-    set cap  [sta::max_capacitance_violation_count]
-    puts "slew violations: $slew, capacitance violations: $cap"
+    puts "slew violations: [sta::max_slew_violation_count],\
+          capacitance violations: [sta::max_capacitance_violation_count]"
     report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} \
         -format full_clock_expanded > $build/5_3_eco_setup_$tag.rpt
     report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
         > $build/5_3_eco_hold_$tag.rpt
-    report_check_types -max_slew -max_capacitance -violators > $build/5_3_eco_electrical_$tag.rpt
-    return [list [sta::time_sta_ui [sta::worst_slack_cmd max]] \
-                 [sta::time_sta_ui [sta::worst_slack_cmd min]] [expr {$slew + $cap}]]
 }
+report_eco before
 
-lassign [extracted_timing before] setup_slack hold_slack electrical
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
 # -----------------------------------------------------------------------------
-# Repair
+# Hold by slower flavours
+# -----------------------------------------------------------------------------
+
+# The next slower flavour of a master (SL, then L, then R), or "" if none
+proc slower_master {name} {
+    foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+        if {[string match *$from $name]} {
+            set slower [string range $name 0 end-[string length $from]]$to
+            if {[llength [get_lib_cells -quiet */$slower]]} {
+                return $slower
+            }
+            return ""
+        }
+    }
+    return ""
+}
+
+# Registers, clock gates and latches keep their flavour: a swap there moves
+# their own setup and clock-to-output too
+proc swappable {master} {
+    expr {![regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} $master] && [slower_master $master] ne ""}
+}
+
+# For each endpoint under the hold margin, the gate on its path with the most
+# setup slack takes the next slower flavour, if its output keeps the setup
+# margin; otherwise the swap is undone and the next gate is tried. Rounds
+# repeat while they swap something.
+proc repair_hold_by_swaps {hold_margin setup_margin} {
+    set total 0
+    for {set round 1} {$round <= 8} {incr round} {
+        # Path objects go stale once other slacks are asked for, so the
+        # driver pins of every path are read first
+        set found {}
+        foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
+                              -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack] {
+            set drivers {}
+            foreach pin [[$path_end path] pins] {
+                if {![$pin is_top_level_port] && [$pin is_driver]} {
+                    lappend drivers [get_full_name $pin]
+                }
+            }
+            lappend found [list [get_full_name [$path_end pin]] $drivers]
+        }
+        if {![llength $found]} {
+            break
+        }
+        set swapped 0
+        set done {}
+        foreach item $found {
+            lassign $item endpoint drivers
+            set ranked {}
+            foreach name $drivers {
+                set pin [get_pins $name]
+                set inst [$pin instance]
+                set inst_name [get_full_name $inst]
+                set master [get_property $inst ref_name]
+                if {[dict exists $done $inst_name] || ![swappable $master]} {
+                    continue
+                }
+                lappend ranked [list [get_property $pin slack_max] $inst_name $master $name]
+            }
+            foreach candidate [lsort -real -decreasing -index 0 $ranked] {
+                lassign $candidate slack inst_name master pin_name
+                if {$slack < $setup_margin} {
+                    break
+                }
+                replace_cell $inst_name [slower_master $master]
+                dict set done $inst_name 1
+                if {[get_property [get_pins $pin_name] slack_max] >= $setup_margin} {
+                    incr swapped
+                    break
+                }
+                replace_cell $inst_name $master
+            }
+        }
+        puts "hold swaps, round $round: [llength $found] endpoints under $hold_margin ps, $swapped cells slowed"
+        incr total $swapped
+        if {!$swapped} {
+            break
+        }
+    }
+    return $total
+}
+
+# -----------------------------------------------------------------------------
+# Swaps
 # -----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
-
-# Every cell's master and place, and every net's pins, before the repair
-proc cell_state {inst} {
-    list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
-}
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    lsort $pins
+set before {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    dict set before [$inst getName] [list [$master getName] [$master getWidth] [$master getHeight]]
 }
 
-if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin && $electrical == 0} {
+if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin} {
+    # The global router must be live, or a swap crashes in its callback
+    # (GlobalRouter::addDirtyNet). Its guides are not used again.
+    global_route -start_incremental
+    if {$setup_slack < $eco_setup_margin} {
+        repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -skip_last_gasp
+    }
+    set hold_swaps [repair_hold_by_swaps $eco_hold_margin $eco_setup_margin]
+    puts "ECO: $hold_swaps cells slowed for hold"
+} else {
     puts "ECO: no repair needed"
-    write_db $build/5_3_eco.odb
-    return
 }
 
-set cells_before {}
-foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [cell_state $inst]
-}
-set nets_before {}
-foreach net [$block getNets] {
-    dict set nets_before [$net getName] [net_pins $net]
-}
-
-# The resizer estimates the nets that it changes from the global router's
-# routes; every other net keeps its extracted parasitics. Buffers are only
-# added and cells only resized: removing buffers, cloning gates and swapping
-# pins would disturb more of the routing than the repair needs.
-global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal \
-    -skip_gate_cloning -skip_pin_swap
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
-    -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
-
-# Only new and resized cells may move: the rest are locked while the placer
-# legalises
-set locked {}
+set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    set master [$inst getMaster]
+    if {![dict exists $before $name]} {
+        error "ECO added $name, which would need routing"
+    }
+    lassign [dict get $before $name] old_master width height
+    if {[$master getWidth] != $width || [$master getHeight] != $height} {
+        error "ECO changed the footprint of $name ($old_master to [$master getName])"
+    }
+    if {[$master getName] ne $old_master} {
+        incr swapped
     }
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+if {[llength [$block getInsts]] != [dict size $before]} {
+    error "ECO removed cells"
 }
-check_placement -verbose
+puts "ECO: $swapped cells changed threshold flavour"
 
-# -----------------------------------------------------------------------------
-# Nets to route again
-# -----------------------------------------------------------------------------
-
-# A net is routed again if its pins changed or one of its cells is new,
-# resized or moved; the rest keep their wires
-set changed_cells 0
-set added_cells 0
-set dirty {}
+# The router's callback drops the wires of every net on a swapped cell, so
+# the swaps are written out and applied to the routed database in a session
+# of their own (scripts/eco_apply.py)
+set handle [open $build/5_3_eco_swaps.txt w]
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells_before $name]} {
-        incr added_cells
-    } elseif {[dict get $cells_before $name] eq [cell_state $inst]} {
-        continue
-    } else {
-        incr changed_cells
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set dirty [$net getName] $net
-        }
+    set old_master [lindex [dict get $before [$inst getName]] 0]
+    if {[[$inst getMaster] getName] ne $old_master} {
+        puts $handle "[$inst getName] $old_master [[$inst getMaster] getName]"
     }
 }
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net isSpecial]} {
-        continue
-    }
-    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
-        dict set dirty $name $net
-    }
-}
-set removed_cells 0
-dict for {name state} $cells_before {
-    if {[$block findInst $name] eq "NULL"} {
-        incr removed_cells
-    }
-}
-puts "ECO: $added_cells cells added, $changed_cells resized or moved, $removed_cells removed, [dict size $dirty] nets to route again"
+close $handle
 
-set unwired 0
-dict for {name net} $dirty {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL"
-        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        incr unwired
-    }
-}
-puts "ECO: $unwired signal nets without wires before the router"
-
-global_connect
-global_route -end_incremental -congestion_report_file $build/5_3_eco_congestion.rpt
-
-# -----------------------------------------------------------------------------
-# Detailed route of the changed nets
-# -----------------------------------------------------------------------------
-
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $build/5_3_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
-write_routed 5_3_eco
-
-# -----------------------------------------------------------------------------
-# Extracted timing after the ECO
-# -----------------------------------------------------------------------------
-
-set_thread_count $::env(THREADS)
-extracted_timing after
+report_eco after
