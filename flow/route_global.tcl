@@ -9,6 +9,13 @@ set ::clock_tree_built 1
 load_timing 0
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+set_wire_rc -clock -layer $clock_wire_layer
+
+# The router finds the clock nets, which it keeps on the clock layers, from
+# the SDC's clocks, so the SDC is read ahead of it, with the port budgets
+# taken on the placement's parasitics as after the tree
+estimate_parasitics -placement
+read_constraints
 
 # -----------------------------------------------------------------------------
 # Global route
@@ -17,9 +24,7 @@ set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
 # An overflow stops the stage (GRT-0119), and the congestion report shows where
 global_route -congestion_report_file $build/5_1_grt_congestion.rpt -verbose
 
-# Port budgets on the global route's parasitics
 estimate_parasitics -global_routing
-read_constraints
 report_units $build/5_1_grt_units_before.rpt
 puts "before repair"
 report_worst_slack -max
