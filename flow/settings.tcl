@@ -160,9 +160,10 @@ set macro_clock_gate  ICGx4_ASAP7_75t_L
 set setup_margin      0
 set hold_margin       10
 # The first pass's hold at FF fell by up to 18 ps from global route to the
-# routed layout (+7.9 to -9.9 ps, on scan links), so the repair after global
-# route keeps 20 ps
-set route_hold_margin 20
+# routed layout (+7.9 to -9.9 ps, on scan links), which the ECO's threshold
+# swaps take up. A margin of 20 ps after global route put 5,069 endpoints
+# under it, against 171 at 10, and its repair had not ended in 20 minutes.
+set route_hold_margin 10
 # Routed nets come out longer than the global router's estimate: slew and
 # capacitance are repaired with room to spare after global route
 set slew_margin       20
