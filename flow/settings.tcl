@@ -164,9 +164,11 @@ set hold_margin       10
 # swaps take up. A margin of 20 ps after global route put 5,069 endpoints
 # under it, against 171 at 10, and its repair had not ended in 20 minutes.
 set route_hold_margin 10
-# Routed nets come out longer than the global router's estimate: slew and
-# capacitance are repaired with room to spare after global route
-set slew_margin       20
+# Routed nets come out longer than the global router's estimate, but a
+# slew margin of 20% after global route added 922 buffers in 399 nets (222
+# in 92 without), and the incremental global route then ended in congestion
+# (GRT-0116), so slew is repaired to the Liberty limit itself
+set slew_margin       0
 set cap_margin        10
 
 # -----------------------------------------------------------------------------
