@@ -41,8 +41,13 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $route_hold_margin -setup_margin $setup_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/5_1_grt_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/5_1_grt_congestion_repair.rpt
 check_placement -verbose
+
+# The incremental route after repair left 5 overflowing edges of 6 million
+# (M2 to M4), which its short search does not clear, so the design is
+# routed again in full; an overflow then stops the stage (GRT-0116)
+global_route -congestion_report_file $build/5_1_grt_congestion.rpt -verbose
 
 # -----------------------------------------------------------------------------
 # Antennas
