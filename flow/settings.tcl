@@ -20,8 +20,8 @@ set apb_clock     pclk
 set vt_flavours   {L SL R}
 
 # Each cell family with the date of the Liberty release that the platform
-# names; the kit also ships a later FF release of the RVT SIMPLE family,
-# which the flow must not read beside it
+# names (its FF RVT SIMPLE file of 211120 is a link to the 250407 release,
+# which a wildcard read a second time)
 set liberty_families {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
 set macro_master  fakeram_256x128
 
