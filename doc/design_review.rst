@@ -164,7 +164,9 @@ severity, the fix and the test or run that covers it.
 =========
 
 Every finding's covering test or run was made on the first full pass and
-the frozen RTL, as the following table shows.
+the frozen RTL, as the following table shows. The frozen RTL's own routed
+layout (record ``frozen_pass``) has had only a partial sign-off run, so
+the power, IR drop and gatesim figures below are still the first pass's.
 
 ==========================  =====================================================
 findings                    result
@@ -180,6 +182,7 @@ B2                          the grid check of the CI placement and sign-off's
 B3                          the first pass read 38.2 mW at TT on the workload
                             and 0.61% of static drop, with each SRAM at its
                             Liberty power plus the 2 mW assumed (estimates)
-B4                          the final layout reads 45.37% utilization on the
-                            sized outline, against 46%
+B4                          the first pass's final layout reads 45.37%
+                            utilization on the sized outline, against 46%;
+                            the frozen RTL's reads 42.98%
 ==========================  =====================================================

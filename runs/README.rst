@@ -78,6 +78,15 @@ was run. The first pass gives sign-off's figures on extracted parasitics.
      - not run
      - 21,008
 
+   * - ``frozen_pass``
+     - 6_final, GDS, partial sign-off
+     - +3.2
+     - 0
+     - +3.0
+     - 0 (global route)
+     - 0 (detailed route)
+     - 20,041
+
 2. Records
 ==========
 
@@ -90,3 +99,7 @@ was run. The first pass gives sign-off's figures on extracted parasitics.
 - ``first_pass.rst``: the first pass to GDS and the full sign-off run on the
   sized outline, with the restitched scan chains, the SRAM gate branches,
   the threshold-swap ECO and the frozen RTL's confirmation run.
+- ``frozen_pass.rst``: the frozen RTL from a clean clone with the flow that
+  names registers in the flat design, reads the SDC after the parasitics
+  and repairs hold and setup after routing by threshold swaps; the stopped
+  and failed runs on the way.
