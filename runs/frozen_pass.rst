@@ -140,8 +140,8 @@ The scan flush passed on all 16 chains, and every fault target failed as
 it should (six layout faults, three chain faults, three output faults).
 Utilization reads 42.98% against the 46% that the outline was sized for:
 the flat mapping took 4% of the cell area off after the outline was fixed.
-The layout check asks for routing only as a whole, so the two signal nets
-without wires are left to sign-off's routing check.
+The layout check asks for routing only as a whole; it counts 2 of 88,290
+signal nets without wires, and sign-off's routing check finds none open.
 
 6. Sign-off
 ===========
@@ -166,8 +166,9 @@ electrical      9 of 13 items pass; slew at SS in both modes, 89 pins over
                 0.32 ns (worst ``_084495_/A2``, 0.489 ns), and at TT one
                 pin (0.327 ns)
 clocks          16 of 16 items pass
-routing         not finished when this record was written (it took 51
-                minutes on the first pass)
+routing         6 of 6 items pass: 0 of 88,290 signal nets open, 0
+                shorts, 0 rule violations, no net above M7 (supplies
+                M9)
 rtl             4 of 6 items pass; registers: 251 of 8,560 differ
                 (``ahead_k``, ``lane_metric_sum`` and more), macros: 118
                 of 834 SRAM inputs differ; 58 RTL registers

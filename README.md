@@ -29,8 +29,8 @@ first pass's (record `runs/first_pass.rst`: the RTL of commit 9c23b49, one
 change before the freeze, with the flow of commit af42575). The frozen RTL
 (c3217ed) has since been built by `make` from a fresh clone with the flow of
 commit 4a63ca7 (record `runs/frozen_pass.rst`), through detailed route, ECO, fill and GDS, with the own checks and the
-sign-off groups slack, electrical, clocks, rtl, equiv, crossings and
-structure; the full `signoff run` on it has not been made.
+sign-off groups slack, electrical, clocks, routing, rtl, equiv,
+crossings and structure; the full `signoff run` on it has not been made.
 
 | target | specification | measured | run |
 |---|---|---|---|
