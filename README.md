@@ -48,7 +48,7 @@ crossings and structure; the full `signoff run` on it has not been made.
 | control outputs known after reset | no X | first pass: `est_last` unknown (**fixed at freeze**); frozen RTL: pass, 0 of 9 control outputs unknown | `make xcheck` |
 | coverage of lines and branches | 90% | 100% lines, 99.82% branches | `make verify` |
 | mutants | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | `make verify` |
-| IR drop, power, DRC, LVS, routing | sign-off limits | first pass: IR drop 0.58% (VDD) and 0.61% (VSS) at 38.2 mW (TT, estimates on the SRAMs' abstract views); routing, grid, DRC and LVS pass; 70 pins over the 0.32 ns slew limit at SS. Frozen RTL: 89 pins over at SS, one at TT (**open**) | `first_pass` sign-off; `frozen_pass` |
+| IR drop, power, DRC, LVS, routing | sign-off limits | first pass: IR drop 0.58% (VDD) and 0.61% (VSS) at 38.2 mW (TT, estimates on the SRAMs' abstract views); routing, grid, DRC and LVS pass; 70 pins over the 0.32 ns slew limit at SS. Frozen RTL: routing passes (0 opens, 0 shorts); 89 pins over the slew limit at SS, one at TT (**open**) | `first_pass` sign-off; `frozen_pass` |
 
 Closed: the specification, the reference model with its cases, the RTL of
 every unit (frozen), the testbench (twelve runs, coverage and mutants
