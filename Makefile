@@ -233,6 +233,8 @@ clean-flow:
 # -----------------------------------------------------------------------------
 
 SIGNOFF := signoff run signoff/mud.toml -j $(THREADS)
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the full run
+SIGNOFF_FLAGS ?=
 
 cases:
 	$(PYTHON) model/gen_cases.py
@@ -286,7 +288,7 @@ own-checks: $(BUILD)/6_final.gds
 signoff: $(BUILD)/6_final.gds
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(SIGNOFF) --out build/signoff/mud || status=1; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/mud || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------

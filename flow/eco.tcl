@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # eco.tcl
-# Timing ECO on the routed database: threshold swaps only
+# Timing and slew ECO on the routed database: threshold swaps only
 # -----------------------------------------------------------------------------
 
 # The L, SL and R flavours of a cell share one footprint and pin layout, so a
@@ -8,7 +8,8 @@
 # detailed router then routes the whole design again in its first pass (over
 # a million markers and 40 GB at 30% of it), so slew and hold are repaired
 # with margins before detailed route, and the ECO only swaps flavours: faster
-# ones for setup (the resizer's swap move), slower ones for hold (below).
+# ones for setup (the resizer's swap move) and for slew, slower ones for hold
+# (below).
 
 source flow/load.tcl
 read_db $build/5_2_drt.odb
@@ -45,6 +46,7 @@ proc report_eco {tag} {
         -format full_clock_expanded > $build/5_3_eco_setup_$tag.rpt
     report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
         > $build/5_3_eco_hold_$tag.rpt
+    report_check_types -max_slew -max_capacitance -violators > $build/5_3_eco_slew_$tag.rpt
 }
 report_eco before
 
@@ -55,18 +57,26 @@ set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 # Hold by slower flavours
 # -----------------------------------------------------------------------------
 
-# The next slower flavour of a master (SL, then L, then R), or "" if none
-proc slower_master {name} {
-    foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+# The next flavour of a master along a list of suffix steps, or "" if none
+proc next_flavour {name steps} {
+    foreach {from to} $steps {
         if {[string match *$from $name]} {
-            set slower [string range $name 0 end-[string length $from]]$to
-            if {[llength [get_lib_cells -quiet */$slower]]} {
-                return $slower
+            set next [string range $name 0 end-[string length $from]]$to
+            if {[llength [get_lib_cells -quiet */$next]]} {
+                return $next
             }
             return ""
         }
     }
     return ""
+}
+
+# The next slower flavour (SL, then L, then R) and the next faster one
+proc slower_master {name} {
+    next_flavour $name {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
+}
+proc faster_master {name} {
+    next_flavour $name {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
 }
 
 # Registers, clock gates and latches keep their flavour: a swap there moves
@@ -77,8 +87,8 @@ proc swappable {master} {
 
 # For each endpoint under the hold margin, the gate on its path with the most
 # setup slack takes the next slower flavour, if its output keeps the setup
-# margin; otherwise the swap is undone and the next gate is tried. Rounds
-# repeat while they swap something.
+# margin and adds no slew violation; otherwise the swap is undone and the
+# next gate is tried. Rounds repeat while they swap something.
 proc repair_hold_by_swaps {hold_margin setup_margin} {
     set total 0
     for {set round 1} {$round <= 8} {incr round} {
@@ -118,9 +128,11 @@ proc repair_hold_by_swaps {hold_margin setup_margin} {
                 if {$slack < $setup_margin} {
                     break
                 }
+                set slew_before [sta::max_slew_violation_count]
                 replace_cell $inst_name [slower_master $master]
                 dict set done $inst_name 1
-                if {[get_property [get_pins $pin_name] slack_max] >= $setup_margin} {
+                if {[get_property [get_pins $pin_name] slack_max] >= $setup_margin
+                    && [sta::max_slew_violation_count] <= $slew_before} {
                     incr swapped
                     break
                 }
@@ -128,6 +140,79 @@ proc repair_hold_by_swaps {hold_margin setup_margin} {
             }
         }
         puts "hold swaps, round $round: [llength $found] endpoints under $hold_margin ps, $swapped cells slowed"
+        incr total $swapped
+        if {!$swapped} {
+            break
+        }
+    }
+    return $total
+}
+
+# -----------------------------------------------------------------------------
+# Slew by faster flavours
+# -----------------------------------------------------------------------------
+
+# Pins over their slew limit at any corner, read from the timer's own report
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[string match *VIOLATED* $line]} {
+            lappend pins [lindex $line 0]
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+# Routed nets come out longer than the global router saw them, and the
+# extraction reads more capacitance than its estimate, so some drivers end
+# over the slew limit. Each such driver (the pin itself, or the driver of an
+# input pin's net) takes the next faster flavour, which has the same
+# footprint and a stronger output, and keeps it only if the hold slack
+# through its output stays at the hold margin or above what it was. Clock
+# gates keep their flavour. Rounds repeat while they swap something.
+proc repair_slew_by_swaps {hold_margin} {
+    set total 0
+    for {set round 1} {$round <= 3} {incr round} {
+        set pins [slew_violators]
+        if {![llength $pins]} {
+            break
+        }
+        set drivers {}
+        foreach name $pins {
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} {
+                continue
+            }
+            if {[get_property $pin direction] ne "output"} {
+                set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+                if {[llength $pin] != 1} {
+                    continue
+                }
+            }
+            dict set drivers [get_full_name $pin] 1
+        }
+        set swapped 0
+        foreach driver [dict keys $drivers] {
+            set pin [get_pins $driver]
+            set inst_name [get_full_name [$pin instance]]
+            set master [get_property [$pin instance] ref_name]
+            set faster [faster_master $master]
+            if {$faster eq "" || [string match ICG* $master]} {
+                continue
+            }
+            set hold_before [get_property $pin slack_min]
+            replace_cell $inst_name $faster
+            set hold_after [get_property [get_pins $driver] slack_min]
+            if {$hold_after >= $hold_margin || $hold_after >= $hold_before} {
+                incr swapped
+            } else {
+                replace_cell $inst_name $master
+            }
+        }
+        puts "slew swaps, round $round: [llength $pins] pins over the limit, $swapped drivers made faster"
         incr total $swapped
         if {!$swapped} {
             break
@@ -147,13 +232,16 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$master getName] [$master getWidth] [$master getHeight]]
 }
 
-if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin} {
+set slew_count [sta::max_slew_violation_count]
+if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || $slew_count > 0} {
     # The global router must be live, or a swap crashes in its callback
     # (GlobalRouter::addDirtyNet). Its guides are not used again.
     global_route -start_incremental
     if {$setup_slack < $eco_setup_margin} {
         repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -skip_last_gasp
     }
+    set slew_swaps [repair_slew_by_swaps $eco_hold_margin]
+    puts "ECO: $slew_swaps drivers made faster for slew"
     set hold_swaps [repair_hold_by_swaps $eco_hold_margin $eco_setup_margin]
     puts "ECO: $hold_swaps cells slowed for hold"
 } else {

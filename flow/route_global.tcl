@@ -65,6 +65,8 @@ if {$antenna_nets > 0} {
 # -----------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
+puts "slew violations: [sta::max_slew_violation_count],\
+      capacitance violations: [sta::max_capacitance_violation_count]"
 report_units $build/5_1_grt_units.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded > $build/5_1_grt_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $build/5_1_grt_hold.rpt

@@ -164,11 +164,16 @@ set hold_margin       10
 # swaps take up. A margin of 20 ps after global route put 5,069 endpoints
 # under it, against 171 at 10, and its repair had not ended in 20 minutes.
 set route_hold_margin 10
-# Routed nets come out longer than the global router's estimate, but a
-# slew margin of 20% after global route added 922 buffers in 399 nets (222
-# in 92 without), and the incremental global route then ended in congestion
-# (GRT-0116), so slew is repaired to the Liberty limit itself
-set slew_margin       0
+# Routed nets come out longer than the global router's estimate: with no
+# margin, the frozen RTL's routed layout had 89 pins over the 0.32 ns limit
+# at SS (worst 0.489 ns on a 93 um two-pin net whose wire read 24.6 fF after
+# the full re-route and 29.0 fF extracted), and the full re-route alone left
+# 32 over on its own estimate. A margin of 20% adds 922 buffers in 399 nets;
+# the incremental route then overflows (GRT-0116 once, when it was the last
+# route), but the full re-route that follows ends with no overflow and no
+# slew violation on its estimate (4_cts of the frozen RTL, global route
+# stage run alone). The ECO's faster flavours take up what routing adds.
+set slew_margin       20
 set cap_margin        10
 
 # -----------------------------------------------------------------------------
