@@ -36,9 +36,16 @@ report_tns -min
 # Repair on routed parasitics
 # -----------------------------------------------------------------------------
 
+# Setup repair here sizes, swaps flavours and buffers, but does not swap
+# pins, clone gates or remove buffers: with those moves, sign-off's rtl check
+# lost the partners of registers that synthesis had merged (lane_penalty[29]
+# to [56], position_item[1:0] and the counters that they feed) on every
+# database from this stage on, while it passed on the clock tree database;
+# without them it reads this stage's netlist as it reads the tree's
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $route_hold_margin -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/5_1_grt_congestion_repair.rpt
