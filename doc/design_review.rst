@@ -102,7 +102,7 @@ severity, the fix and the test or run that covers it.
        assumed.
      - medium
      - Each SRAM clock is gated by its access enable.
-     - power and IR checks of the full sign-off run (not yet run)
+     - power and IR checks of the full sign-off run (record ``signoff_pass``)
    * - B4
      - The first outline read above 46% once taps and repair growth were
        counted.
@@ -163,26 +163,25 @@ severity, the fix and the test or run that covers it.
 2. Status
 =========
 
-Every finding's covering test or run was made on the first full pass and
-the frozen RTL, as the following table shows. The frozen RTL's own routed
-layout (record ``frozen_pass``) has had only a partial sign-off run, so
-the power, IR drop and gatesim figures below are still the first pass's.
+Every finding's covering test or run was made on the frozen RTL, whose
+routed layout had a full sign-off run (record ``signoff_pass``), as the
+following table shows.
 
 ==========================  =====================================================
 findings                    result
 ==========================  =====================================================
 O1, O2, O3, O4, L1 to L5,   the bench runs named above pass on the frozen RTL
-R1 to R6, B1                (sign-off bench check), and the first pass's bench
-                            passes on its synthesized and final netlists
-                            (gatesim check); the model tests pass
+R1 to R6, B1                (sign-off bench check), and on the frozen RTL's
+                            synthesized and final netlists (gatesim check,
+                            24 of 24 items); the model tests pass
 O3, B1                      the subframe takes 36,119 cycles with one lane, a
                             listed miss of the locked 20,000
 B2                          the grid check of the CI placement and sign-off's
-                            grid check of the first pass pass
-B3                          the first pass read 38.2 mW at TT on the workload
-                            and 0.61% of static drop, with each SRAM at its
-                            Liberty power plus the 2 mW assumed (estimates)
-B4                          the first pass's final layout reads 45.37%
-                            utilization on the sized outline, against 46%;
-                            the frozen RTL's reads 42.98%
+                            grid check of the frozen RTL's layout pass
+B3                          the frozen RTL's layout read 37.3 mW at TT on the
+                            workload and 0.60% of static drop on each rail,
+                            with the SRAMs at their Liberty power, 13.2 mW in
+                            all (estimates)
+B4                          the frozen RTL's final layout reads 43.12%
+                            utilization on the sized outline, against 46%
 ==========================  =====================================================

@@ -15,7 +15,8 @@ writing its database under ``build/mud/``. The following table lists the
 runs so far. Timing is setup at SS and hold at FF with the SDC's derates,
 with ideal clocks at placement and propagated ones after the tree. The
 overflow is global placement's routability estimate where no global route
-was run. The first pass gives sign-off's figures on extracted parasitics.
+was run. The first pass, the frozen pass and the sign-off pass give sign-off's
+figures on extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -86,6 +87,14 @@ was run. The first pass gives sign-off's figures on extracted parasitics.
      - 0 (global route)
      - 0 (detailed route)
      - 20,041
+   * - ``signoff_pass``
+     - 6_final, GDS, full sign-off
+     - +2.8
+     - 0
+     - +1.6
+     - 0 (global route)
+     - 0 (detailed route)
+     - 20,107
 
 2. Records
 ==========
@@ -103,3 +112,7 @@ was run. The first pass gives sign-off's figures on extracted parasitics.
   names registers in the flat design, reads the SDC after the parasitics
   and repairs hold and setup after routing by threshold swaps; the stopped
   and failed runs on the way.
+- ``signoff_pass.rst``: the frozen RTL from a fresh clone with the slew
+  margin and faster-flavour swaps, and setup repair at global route
+  without pin swaps, clones or buffer removal; the full sign-off run, with
+  the diagnosis of the rtl and slew misses of ``frozen_pass``.

@@ -185,8 +185,9 @@ the same netlist (``ctsnet`` run, 7 of 7 items), and equiv passes between
 the final and the synthesized netlist, so the pairing is lost after the
 clock tree, in the global route repair (buffer removal, pin swaps, two
 cloned gates) or the ECO. The six final registers without a partner have
-names that the RTL side holds too. Not yet diagnosed; ``mud:rtl`` stays in
-the pending list with these figures.
+names that the RTL side holds too. Not diagnosed in this run; ``mud:rtl``
+stayed in the pending list with these figures. Record ``signoff_pass``,
+section 3, traces the failure to the global route stage's setup repair.
 
 7. ECO by threshold swaps
 =========================

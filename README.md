@@ -8,7 +8,7 @@ estimate per PRB, streams the estimates out, and decides per PRB whether
 each candidate is present and which modulation it uses. It holds six
 256x128 SRAMs and an APB3 register port on its own clock.
 
-![Routed layout of mud, frozen RTL](runs/frozen_pass.png)
+![Routed layout of mud, frozen RTL](runs/signoff_pass.png)
 
 The specification is in `doc/`: the design (`spec.rst`), the ports,
 protocols and registers (`interface.rst`), the bit-exact algorithm
@@ -24,61 +24,54 @@ test, recorded in `runs/`.
 
 ## Status
 
-The design is not signed off. Its latest full sign-off run is still the
-first pass's (record `runs/first_pass.rst`: the RTL of commit 9c23b49, one
-change before the freeze, with the flow of commit af42575). The frozen RTL
-(c3217ed) has since been built by `make` from a fresh clone with the flow of
-commit 4a63ca7 (record `runs/frozen_pass.rst`), through detailed route, ECO, fill and GDS, with the own checks and the
-sign-off groups slack, electrical, clocks, routing, rtl, equiv,
-crossings and structure; the full `signoff run` on it has not been made.
+The design is not signed off. Its latest full sign-off run is on the frozen
+RTL (c3217ed), built by `make signoff` in a fresh clone with the flow of
+commit d860ba1 (record `runs/signoff_pass.rst`, figures in
+`runs/signoff.csv`): 25 checks pass, among them slack, clocks, rtl's seven
+items, equiv, gatesim, routing, drc, lvs, power and ir; two remain open
+under rows of `signoff/pending`: electrical (2 pins over the slew limit)
+and goals (subframe cycles). The run's only failing item was the pending
+list's stale `mud:rtl` row, since removed. Figures below name their run;
+`signoff_pass` is the latest.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS, 5% OCV, 28 ps uncertainty | 941 ps, WNS >= 0 | first pass: -24.2 ps at SS in func, 49 endpoints from `dec_ready` (**open**); frozen RTL: +3.2 ps at SS in func, every slack item of both modes at SS, TT and FF passes | `first_pass` sign-off; `frozen_pass` |
-| hold at FF, 8 ps uncertainty | >= 0 | first pass: -9.9 ps at FF in func on 10 scan inputs, -300 ps in shift from `presetn` (**open**); frozen RTL: +3.0 ps at FF, the shift-mode reset path repaired | `first_pass` sign-off; `frozen_pass` |
-| detailed route | no violation | 0 violations after 1 h 18 min on 12 threads (frozen RTL) | `frozen_pass` |
+| core clock, setup at SS, 5% OCV, 28 ps uncertainty | 941 ps, WNS >= 0 | +2.8 ps at SS in func (`dec_ready` to `dec_data[24]_reg`); all 36 slack items of both modes at SS, TT and FF pass | `signoff_pass` |
+| hold at FF, 8 ps uncertainty | >= 0 | +1.6 ps at FF, +0.3 ps at SS, on scan links (little room) | `signoff_pass` |
+| detailed route | no violation | 0 violations, stage 1 h 16 min on 12 threads | `signoff_pass` |
 | cycles per 20 MHz subframe, two candidates | 20,000 (two lanes) | 36,119 with one lane (**open**) | bench workload |
 | decision latency | 16 cycles | 16 cycles with one lane | bench, every run |
-| cells | about 48,000 | 81,733 at synthesis with one lane (**open**) | `frozen_pass` |
-| RTL against the netlist | sign-off `rtl` | first pass: 415 registers differ; frozen RTL: pass on its clock tree database, 251 registers differ on its final layout (**open**); structure, equiv and crossings pass on the final | `frozen_pass` |
-| utilization on a 1.6:1 outline | 46% | first pass: 45.37% on the final layout; frozen RTL: 42.98% (the flat mapping took 4% of the cell area off) | `first_pass`, `check-final` |
-| SLVT share | at most 32% | first pass: 27.58% of cells on the final layout; frozen RTL: 23.63% of cells | `check-final` |
-| pins, macros, keep-outs, chains, layers | as specified | first pass: all pass `scripts/check_layout.py --routed`; frozen RTL: all pass | `check-final` |
-| scan shift through all 16 chains | every chain flushes | first pass: pass; frozen RTL: pass | `make scan-flush` |
-| control outputs known after reset | no X | first pass: `est_last` unknown (**fixed at freeze**); frozen RTL: pass, 0 of 9 control outputs unknown | `make xcheck` |
+| cells | about 48,000 | 81,727 at synthesis with one lane as sign-off counts them (**open**) | `signoff_pass` |
+| RTL against the netlist | sign-off `rtl` | all seven items pass on the final layout, 124 of 26,705 points resting on random cycles; structure, equiv and crossings pass | `signoff_pass` |
+| utilization on a 1.6:1 outline | 46% | 43.12% on the final layout (the flat mapping took 4% of the cell area off after the outline was sized) | `signoff_pass`, `check-final` |
+| SLVT share | at most 32% | 23.58% of cells on the final layout | `signoff_pass`, `check-final` |
+| pins, macros, keep-outs, chains, layers | as specified | all pass `scripts/check_layout.py --routed` | `signoff_pass`, `check-final` |
+| scan shift through all 16 chains | every chain flushes | pass | `signoff_pass`, `make scan-flush` |
+| control outputs known after reset | no X | pass, 0 of 9 control outputs unknown | `signoff_pass`, `make xcheck` |
 | coverage of lines and branches | 90% | 100% lines, 99.82% branches | `make verify` |
 | mutants | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | `make verify` |
-| IR drop, power, DRC, LVS, routing | sign-off limits | first pass: IR drop 0.58% (VDD) and 0.61% (VSS) at 38.2 mW (TT, estimates on the SRAMs' abstract views); routing, grid, DRC and LVS pass; 70 pins over the 0.32 ns slew limit at SS. Frozen RTL: routing passes (0 opens, 0 shorts); 89 pins over the slew limit at SS, one at TT (**open**) | `first_pass` sign-off; `frozen_pass` |
+| IR drop, power, DRC, LVS, routing | sign-off limits | IR drop 0.60% on each rail at 37.3 mW (TT, estimates: the SRAMs' power is their Liberty figure); routing (0 opens, 0 shorts), grid, DRC and LVS pass | `signoff_pass` |
+| slew | 0.32 ns | 2 pins over at SS, 0.3395 ns at worst (**open**); none at TT or FF | `signoff_pass` |
 
 Closed: the specification, the reference model with its cases, the RTL of
 every unit (frozen), the testbench (twelve runs, coverage and mutants
 passing), the constraints of both modes, the flow from RTL to GDS with its
 ECO stage, the own scripts (final layout check, scan flush, reset X check,
-each with a fault target), and the outline.
+each with a fault target), the outline, and a full sign-off run of the
+frozen RTL from a fresh clone.
 
-Open (the first three are rows of `signoff/pending`, with their figures):
-- Cells and throughput. The RTL is 81,733 cells at synthesis with one lane,
+Open (the first two are rows of `signoff/pending`, with their figures):
+- Cells and throughput. The RTL is 81,727 cells at synthesis with one lane,
   1.7 times the planned 48,000, so `LANES = 1` and the subframe takes
   36,119 cycles. That meets the plan's one-lane ceiling of 36,500 but not
   the locked 20,000, which holds for two lanes.
-- Slew (sign-off `electrical`): 89 pins over 0.32 ns at SS and one at TT
-  on the frozen RTL's layout. Repair after global route meets the limit on
-  its estimate and routing adds the rest; a routed ECO with new buffers
-  does not work here (the detailed router routes the whole design again),
-  and a 20% slew margin before routing ended in congestion. Timing
-  (sign-off `slack`) passes on that layout: the flow now reads the SDC
-  after the parasitics, repairs the reset pins' hold in shift before
-  routing, and its ECO swaps threshold flavours for setup and for hold.
-- RTL against the final netlist (sign-off `rtl`): synthesis now names the
-  registers in the flat design, and the check passes on the frozen RTL's
-  floorplan and clock tree databases, but on its final layout 251
-  registers and 118 SRAM inputs read as different (64 registers without a
-  partner), while `equiv` of the final against the synthesized netlist
-  passes. The pairing is lost after the clock tree; not yet diagnosed.
-- The full sign-off run on the frozen RTL is not made: the clean build
-  (`make` on a fresh clone, brought forward as the flow changed) reached
-  GDS and the own checks, and only the sign-off groups named above were
-  run on it (record `runs/frozen_pass.rst`).
+- Slew (sign-off `electrical`): 2 pins over 0.32 ns at SS, on two
+  `AO221x1` gates already of the fastest flavour. The global route stage
+  repairs slew with a 20% margin and the ECO swaps drivers to faster
+  flavours, which took the frozen pass's 89 pins to these 2; a stronger
+  size changes the footprint on the routed layout, which the swap-only ECO
+  avoids.
+- Hold passes with little room: +1.6 ps at FF and +0.3 ps at SS.
 - The sign-off DRC ran on 101 of 504 windows, LVS traced metal to pins with
   no device deck, and the IR drop was fed at the 13 supply pin shapes of
   each rail, as the command does by default.
@@ -105,7 +98,7 @@ runs `signoff run --early` on the placed database. Other targets:
 
 | target | result |
 |---|---|
-| `make signoff` | the whole flow to GDS, the own checks and the full `signoff run` |
+| `make signoff` | the whole flow to GDS, the own checks and the full `signoff run`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages under `build/mud/`, each restarting from the stage whose inputs changed |
 | `make check-layout`, `check-grid` | floorplan, pin, macro, scan, layer and supply checks of the placed design |
