@@ -14,8 +14,9 @@ The frozen RTL (commit c3217ed, unchanged since) was built by
 ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of the repository
 with an empty ``build/`` folder, on 8 threads (detailed route on 12). The
 clone was made at commit 233f627 and brought forward once, by ``git pull``
-to commit d860ba1 while the clock tree stage ran, before the global route
-stage started; every stage therefore ran with the scripts of commit d860ba1.
+to commit d860ba1 two minutes in, while synthesis ran; the pull changed
+only the global route script, so every stage ran with the scripts of
+commit d860ba1.
 Synthesis wrote the same netlist, byte for byte, as the build of record
 ``frozen_pass``, and placement and the clock tree stage read the same
 figures.
@@ -188,7 +189,9 @@ rtl             7 of 8 items pass: ports, outputs, registers, clocks,
                 resets, macros and loops; 124 of 26,705 compare points rest
                 on 20,000 random cycles. The failing item is the pending
                 list's: nothing failed under the row ``mud:rtl`` any more,
-                so the row is removed
+                so the row is removed. Run again alone with the row
+                removed (``--only rtl -j 4``, commit 0310934): pass, 7 of
+                7 items, in 1,100 s
 electrical      11 of 13 items pass; slew at SS in both modes: 2 pins over
                 0.32 ns, ``_099698_/Y`` (0.3395 ns) and ``_099693_/Y``
                 (0.3385 ns); at TT and FF none (worst 0.293 and 0.309 ns);

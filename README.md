@@ -31,7 +31,8 @@ commit d860ba1 (record `runs/signoff_pass.rst`, figures in
 items, equiv, gatesim, routing, drc, lvs, power and ir; two remain open
 under rows of `signoff/pending`: electrical (2 pins over the slew limit)
 and goals (subframe cycles). The run's only failing item was the pending
-list's stale `mud:rtl` row, since removed. Figures below name their run;
+list's stale `mud:rtl` row, since removed; run again alone without it,
+rtl passes 7 of 7. Figures below name their run;
 `signoff_pass` is the latest.
 
 | target | specification | measured | run |
