@@ -358,8 +358,18 @@ def restitch(block, settings, chain_file, output_file, arrivals):
     first_stage = re.compile(rf"(^|\.)({stage})(\\?\[\d+\\?\])?_reg$")
     headers, chains = read_chains(chain_file)
 
+    # Mean clock arrival of each clock's scan flops
+    domain_times = {}
+    for index, names in chains.items():
+        for name in names:
+            if name not in arrivals:
+                raise ScanError(f"no clock arrival for {name}")
+            domain_times.setdefault(headers[index][0], []).append(arrivals[name])
+    domain_mean = {clock: sum(times) / len(times) for clock, times in domain_times.items()}
+
     records = []
     removed = 0
+    worst_end = 0.0
     links_before = 0
     links_after = 0
     early_before = 0
@@ -394,6 +404,25 @@ def restitch(block, settings, chain_file, output_file, arrivals):
         def early_links(order):
             return sum(arrival[leaf[a.getName()]] < arrival[leaf[b.getName()]] - step for a, b in zip(order, order[1:]))
 
+        # The first flop takes scan_in and the last drives scan_out, so both
+        # are port registers, which the clocks check holds within 5% of the
+        # period of the mean clock arrival at the port registers. Ordered by
+        # arrival alone, the chain began at its latest leaf and ended at its
+        # earliest: the clean rebuild's port skew read 0.054 ns at SS against
+        # 0.047 ns, on the last flops of six chains. The two flops nearest
+        # the clock's mean arrival take the ends instead; the two links next
+        # to them are left to hold repair.
+        mean = domain_mean[headers[index][0]]
+        order = {inst.getName(): position for position, inst in enumerate(chain)}
+        candidates = sorted((inst for inst in chain if not first_stage.search(inst.getName())),
+                            key=lambda inst: (abs(arrivals[inst.getName()] - mean), order[inst.getName()]))
+        if len(candidates) < 2:
+            raise ScanError(f"chain {index} has fewer than two flops that may end it")
+        tail, head = candidates[0], candidates[1]
+        ends = {head.getName(), tail.getName()}
+        chain = [head] + [inst for inst in chain if inst.getName() not in ends] + [tail]
+        worst_end = max(worst_end, *(abs(arrivals[inst.getName()] - mean) for inst in (head, tail)))
+
         early_before += early_links(insts)
         early_after += early_links(chain)
         chain = avoid_first_stage_end(chain, first_stage)
@@ -426,7 +455,8 @@ def restitch(block, settings, chain_file, output_file, arrivals):
 
     print(f"restitched {len(records)} chains by leaf clock net: links between leaves "
           f"{links_before} before, {links_after} after; links launched over {step:g} ps "
-          f"before they capture {early_before} before, {early_after} after; {removed} repeaters removed")
+          f"before they capture {early_before} before, {early_after} after; {removed} repeaters removed; "
+          f"chain ends at most {worst_end:.1f} ps from their clock's mean arrival")
 
 
 # -----------------------------------------------------------------------------
