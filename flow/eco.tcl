@@ -97,15 +97,6 @@ proc swappable {master} {
     expr {![regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} $master] && [slower_master $master] ne ""}
 }
 
-# Clock buffers keep their flavour for hold. A hold path's pins include its
-# launch clock, and slowing a leaf buffer there moves every register on the
-# leaf: in a clean rebuild one such swap took 3.7 ps from a scan input's
-# hold (scan_in[0] to beat_data[17]_reg), which no swap can mend.
-proc on_clock_net {pin} {
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    expr {$net ne "NULL" && [$net getSigType] eq "CLOCK"}
-}
-
 # For each endpoint under the hold margin, the gate on its path with the most
 # setup slack takes the next slower flavour, if its output keeps the setup
 # margin and adds no slew violation; otherwise the swap is undone and the
@@ -139,7 +130,7 @@ proc repair_hold_by_swaps {hold_margin setup_margin} {
                 set inst [$pin instance]
                 set inst_name [get_full_name $inst]
                 set master [get_property $inst ref_name]
-                if {[dict exists $done $inst_name] || ![swappable $master] || [on_clock_net $pin]} {
+                if {[dict exists $done $inst_name] || ![swappable $master]} {
                     continue
                 }
                 lappend ranked [list [get_property $pin slack_max] $inst_name $master $name]
