@@ -295,7 +295,8 @@ include mk/formal.mk
 
 own-checks: $(BUILD)/6_final.gds
 	@status=0; \
-	for target in check-final check-final-fault scan-flush scan-flush-fault xcheck xcheck-fault; do \
+	for target in check-final check-final-fault scan-flush scan-flush-fault xcheck xcheck-fault \
+	              lockstep lockstep-fault; do \
 	    $(MAKE) --no-print-directory $$target || { echo "$$target failed"; status=1; }; \
 	done; \
 	exit $$status

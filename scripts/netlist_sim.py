@@ -78,9 +78,10 @@ def is_sequential(master):
     return re.match(r"^(SDF|DFF|DHL|DLL)", master) is not None
 
 
-def write_cells(path, masters, modules):
+def write_cells(path, masters, modules, power_up=False):
     """Modules of the low and super-low threshold flavours, each around the
-    kit's regular threshold model of the same cell."""
+    kit's regular threshold model of the same cell. With power_up, every flop
+    is a behavioural model that starts at a random bit."""
     lines = ["// Written by netlist_sim.py from the kit's RVT models", "`timescale 1ns/1ps", ""]
     for master in sorted(masters):
         if not re.search(r"_ASAP7_75t_(L|SL|R)$", master):
@@ -93,6 +94,9 @@ def write_cells(path, masters, modules):
                 raise CannotRun(f"{master} is used directly, so its output cannot be delayed")
             continue
         ports, directions = modules[base]
+        if power_up and is_sequential(master):
+            lines += power_up_flop(master, ports, directions)
+            continue
         if not ports:
             lines += [f"module {master};", "endmodule", ""]
             continue
@@ -110,6 +114,26 @@ def write_cells(path, masters, modules):
         lines += ["endmodule", ""]
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
+
+
+def power_up_flop(master, ports, directions):
+    """A flop that draws its start value 1 ps into the run. The kit's model
+    holds its state in a primitive, to which no start value can be given."""
+    edge = re.match(r"^(?:SDF|DFF)(H|L)", master)
+    inputs = {port for port in ports if directions[port] == "input"}
+    outputs = [port for port in ports if directions[port] == "output"]
+    if edge is None or not inputs <= {"D", "SE", "SI", "CLK"} or not {"D", "CLK"} <= inputs \
+            or len(outputs) != 1 or outputs[0] not in ("Q", "QN"):
+        raise CannotRun(f"{master} is no plain flop, and only plain flops get a random start value")
+    data = "SE ? SI : D" if "SE" in inputs else "D"
+    output = outputs[0]
+    return [f"module {master} ({', '.join(ports)});",
+            *(f"    {directions[port]} {port};" for port in ports),
+            "    reg state;",
+            "    initial #0.001 state = $urandom;",
+            f"    always @({'posedge' if edge.group(1) == 'H' else 'negedge'} CLK) state <= {data};",
+            f"    assign #({FLOP_DELAY_NS}) {output} = {'~' if output == 'QN' else ''}state;",
+            "endmodule", ""]
 
 
 # -----------------------------------------------------------------------------

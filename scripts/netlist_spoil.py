@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # netlist_spoil.py
-# Faulty netlist copies for the scan and X checks
+# Faulty netlist copies for the netlist simulations
 # -----------------------------------------------------------------------------
 
 import argparse
@@ -54,13 +54,54 @@ def spoil_chains(netlist, skip, open_chain, invert):
     # One link inverted
     flops, _ = netlist_sim.trace_chain(netlist, invert)
     middle = len(flops) // 2
-    source = netlist.pin(flops[middle], "SI")
-    edits.append(connect(netlist, flops[middle], "SI", "spoil_inverted"))
-    header_end = netlist.text.index(";", netlist.text.index("module ")) + 1
-    edits.append((header_end, header_end, "\n wire spoil_inverted;"))
-    tail = netlist.text.rindex("endmodule")
-    edits.append((tail, tail, f" INVx1_ASAP7_75t_R spoil_inverter (.A({net_text(source)}), .Y(spoil_inverted));\n"))
+    edits += insert_inverter(netlist, flops[middle], "SI", "spoil_inverted")
     print(f"chain {invert}: an inverter drives the scan input of {flops[middle]}")
+    return edits
+
+
+def insert_inverter(netlist, name, pin, wire):
+    source = netlist.pin(name, pin)
+    if source is None:
+        raise netlist_sim.CannotRun(f"pin {pin} of {name} is open")
+    header_end = netlist.text.index(";", netlist.text.index("module ")) + 1
+    tail = netlist.text.rindex("endmodule")
+    return [connect(netlist, name, pin, wire),
+            (header_end, header_end, f"\n wire {wire};"),
+            (tail, tail, f" INVx1_ASAP7_75t_R {wire}_cell (.A({net_text(source)}), .Y({wire}));\n")]
+
+
+def spoil_inputs(netlist, ports):
+    """An inverter in front of the first data input of the cell nearest to
+    each port, past its buffers and inverters."""
+    edits = []
+    for number, port in enumerate(ports):
+        net = port
+        while True:
+            if net in netlist.assigns:
+                net = netlist.assigns[net]
+                continue
+            if net not in netlist.drivers:
+                raise netlist_sim.CannotRun(f"no cell drives net {net} on the way back from {port}")
+            name, _ = netlist.drivers[net]
+            master = netlist.master(name)
+            if not netlist_sim.is_repeater(master):
+                break
+            net = netlist.pin(name, "A")
+        pin = "D" if netlist_sim.is_sequential(master) else "A"
+        edits += insert_inverter(netlist, name, pin, f"spoil_input_{number}")
+        print(f"{port}: an inverter drives pin {pin} of {master} {name}")
+    return edits
+
+
+def spoil_registers(netlist, registers):
+    """An inverter in front of the D input of each named register bit."""
+    edits = []
+    for number, register in enumerate(registers):
+        found = [name for name in ("\\" + register + "_reg", register + "_reg") if name in netlist.instances]
+        if not found or not netlist_sim.is_sequential(netlist.master(found[0])):
+            raise netlist_sim.CannotRun(f"the netlist has no flop {register}_reg")
+        edits += insert_inverter(netlist, found[0], "D", f"spoil_register_{number}")
+        print(f"{register}: an inverter drives pin D of {netlist.master(found[0])} {found[0]}")
     return edits
 
 
@@ -89,6 +130,14 @@ def main():
     output.add_argument("netlist")
     output.add_argument("port")
     output.add_argument("output")
+    inputs = faults.add_parser("inputs")
+    inputs.add_argument("netlist")
+    inputs.add_argument("output")
+    inputs.add_argument("ports", nargs="+")
+    registers = faults.add_parser("registers")
+    registers.add_argument("netlist")
+    registers.add_argument("output")
+    registers.add_argument("registers", nargs="+")
     args = parser.parse_args()
 
     try:
@@ -96,8 +145,12 @@ def main():
         netlist = netlist_sim.Netlist(args.netlist, modules)
         if args.fault == "chains":
             edits = spoil_chains(netlist, args.skip, args.open, args.invert)
-        else:
+        elif args.fault == "output":
             edits = spoil_output(netlist, args.port)
+        elif args.fault == "inputs":
+            edits = spoil_inputs(netlist, args.ports)
+        else:
+            edits = spoil_registers(netlist, args.registers)
     except netlist_sim.CannotRun as error:
         print(f"SPOIL FAIL ({error})")
         return 1
