@@ -43,7 +43,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 # -----------------------------------------------------------------------------
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+guard_scan_inputs 1
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+guard_scan_inputs 0
 detailed_placement
 check_placement -verbose
 

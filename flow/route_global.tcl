@@ -46,7 +46,9 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+guard_scan_inputs 1
 repair_timing -hold -hold_margin $route_hold_margin -setup_margin $setup_margin
+guard_scan_inputs 0
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/5_1_grt_congestion_repair.rpt
 check_placement -verbose
@@ -77,7 +79,9 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+guard_scan_inputs 1
 repair_timing -hold -hold_margin $route_hold_margin -setup_margin $setup_margin
+guard_scan_inputs 0
 detailed_placement
 file delete $build/5_1_grt_congestion_second.rpt
 global_route -end_incremental -allow_congestion -congestion_report_file $build/5_1_grt_congestion_second.rpt

@@ -169,6 +169,12 @@ set hold_margin       10
 # swaps take up. A margin of 20 ps after global route put 5,069 endpoints
 # under it, against 171 at 10, and its repair had not ended in 20 minutes.
 set route_hold_margin 10
+# A scan input's hold path runs from its port to the first flop of a chain
+# and holds no cell that the ECO can slow. In the second clean rebuild four
+# of them lost 15 to 19 ps from global route to the routed layout (scan_in[0]
+# from +10.0 to -4.85 ps at FF), so their clock pins are repaired for hold
+# with this much more uncertainty.
+set scan_input_hold_guard 25
 # Routed nets come out longer than the global router's estimate: with no
 # margin, the frozen RTL's routed layout had 89 pins over the 0.32 ns limit
 # at SS (worst 0.489 ns on a 93 um two-pin net whose wire read 24.6 fF after
