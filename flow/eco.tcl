@@ -244,20 +244,60 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$master getName] [$master getWidth] [$master getHeight]]
 }
 
+# Cells whose flavour differs from the routed database's
+proc swap_count {} {
+    global before
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne [lindex [dict get $before [$inst getName]] 0]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Slowing a clock buffer for hold moves the mean clock arrival of the port
+# registers, and with it every port budget, since the SDC picks its
+# reference register when it is read. In the second clean rebuild this
+# session read +3.10 and -8.57 ps after its swaps, and the final stage -9.56
+# and -3.74 ps (dec_ready into dec_data[24]_reg, scan_in[0] into
+# beat_data[17]_reg). After each pass the SPEF and the SDC are read again,
+# and another pass follows while a margin is missed and the last pass
+# swapped a cell.
 set slew_count [sta::max_slew_violation_count]
-if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || $slew_count > 0} {
+set swaps_before 0
+for {set pass 1} {$pass <= $eco_passes} {incr pass} {
+    if {$setup_slack >= $eco_setup_margin && $hold_slack >= $eco_hold_margin && $slew_count == 0} {
+        break
+    }
+
     # The global router must be live, or a swap crashes in its callback
     # (GlobalRouter::addDirtyNet). Its guides are not used again.
-    global_route -start_incremental
+    if {$pass == 1} {
+        global_route -start_incremental
+    }
     if {$setup_slack < $eco_setup_margin} {
         repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -skip_last_gasp
     }
     set slew_swaps [repair_slew_by_swaps $eco_hold_margin]
-    puts "ECO: $slew_swaps drivers made faster for slew"
+    puts "ECO pass $pass: $slew_swaps drivers made faster for slew"
     set hold_swaps [repair_hold_by_swaps $eco_hold_margin $eco_setup_margin]
-    puts "ECO: $hold_swaps cells slowed for hold"
-} else {
-    puts "ECO: no repair needed"
+    puts "ECO pass $pass: $hold_swaps cells slowed for hold"
+
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build/5_3_eco_before.spef
+    }
+    read_constraints
+    set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set slew_count  [sta::max_slew_violation_count]
+    set swaps [swap_count]
+    puts [format "ECO pass %d: %d cells swapped in all, setup %.2f ps, hold %.2f ps, %d slew violations\
+        with the budgets read again" $pass $swaps $setup_slack $hold_slack $slew_count]
+    if {$swaps == $swaps_before} {
+        break
+    }
+    set swaps_before $swaps
 }
 
 set swapped 0
@@ -300,4 +340,5 @@ close $handle
 foreach corner {slow fast} {
     read_spef -corner $corner $build/5_3_eco_before.spef
 }
+read_constraints
 report_eco after

@@ -195,6 +195,7 @@ set cap_margin        10
 # sign-off's on the first pass once the SDC followed the SPEF
 set eco_setup_margin  3
 set eco_hold_margin   3
+set eco_passes        3
 
 # -----------------------------------------------------------------------------
 # Final
