@@ -151,11 +151,11 @@ $(BUILD)/4_2_restitch.odb: $(BUILD)/4_1_tree.odb $(call src,scripts/scan.py scri
 	    --chains $(BUILD)/scan_chains.txt --chains-out $(BUILD)/scan_chains_final.txt \
 	    --arrivals $(BUILD)/4_1_tree_arrivals.txt)
 
-$(BUILD)/4_cts.odb: $(BUILD)/4_2_restitch.odb $(call src,flow/cts_repair.tcl) $(LOAD) $(SDC_DEPS) \
+$(BUILD)/4_cts.odb: $(BUILD)/4_2_restitch.odb $(call src,flow/cts_repair.tcl flow/scan_guard.tcl) $(LOAD) $(SDC_DEPS) \
                     $(call section,design libraries routing clock_tree)
 	$(call stage,4_cts,$(ODB_TCL) flow/cts_repair.tcl)
 
-$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(call src,flow/route_global.tcl) $(LOAD) $(SDC_DEPS) \
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(call src,flow/route_global.tcl flow/scan_guard.tcl) $(LOAD) $(SDC_DEPS) \
                       $(call section,design libraries routing clock_tree)
 	$(call stage,5_1_grt,$(ODB_TCL) flow/route_global.tcl)
 

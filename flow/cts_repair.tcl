@@ -4,6 +4,7 @@
 # -----------------------------------------------------------------------------
 
 source flow/load.tcl
+source flow/scan_guard.tcl
 read_db $build/4_2_restitch.odb
 load_timing 0
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

@@ -4,6 +4,7 @@
 # -----------------------------------------------------------------------------
 
 source flow/load.tcl
+source flow/scan_guard.tcl
 read_db $build/4_cts.odb
 set ::clock_tree_built 1
 load_timing 0
