@@ -103,6 +103,14 @@ figures on extracted parasitics.
      - 0 (global route)
      - 0 (detailed route), 1 in sign-off
      - 20,083
+   * - ``closure2``
+     - 6_final, GDS, full sign-off
+     - -10.0
+     - -0.010
+     - -4.4
+     - 0 (global route)
+     - 0
+     - 20,084
 
 2. Records
 ==========
@@ -129,3 +137,8 @@ figures on extracted parasitics.
   global route and the ECO's checked figures; the diagnosis of the slew,
   ECO figure and scan hold items, the mutant proofs, the restart by
   content, and the full sign-off run (rtl, routing and clocks fail).
+- ``closure2.rst``: the second clean rebuild, with the chain ends at the
+  mean clock arrival; the rtl check's dependence on the scan chain order
+  and the lockstep simulation, the scan input hold and the ECO's stale
+  port budgets with their fixes, and the full sign-off run (clocks fails,
+  slack open; rtl and routing pass).
