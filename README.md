@@ -8,7 +8,7 @@ estimate per PRB, streams the estimates out, and decides per PRB whether
 each candidate is present and which modulation it uses. It holds six
 256x128 SRAMs and an APB3 register port on its own clock.
 
-![Routed layout of mud, clean rebuild of the frozen RTL](runs/closure.png)
+![Routed layout of mud, second clean rebuild of the frozen RTL](runs/closure2.png)
 
 The specification is in `doc/`: the design (`spec.rst`), the ports,
 protocols and registers (`interface.rst`), the bit-exact algorithm
@@ -24,67 +24,71 @@ test, recorded in `runs/`.
 
 ## Status
 
-The design is not signed off. Its latest full sign-off run is the clean
-rebuild of the frozen RTL (c3217ed): `make signoff SIGNOFF_FLAGS=--record`
-in a fresh clone with an empty build folder, flow of commit 72a3d84, its
-sign-off run again after a pull to commit db60bf4 that changed no stage
-input (record `runs/closure.rst`, figures in `runs/signoff.csv`). The
-verdict was `SIGNOFF FAIL mud (not signed off): 25 passed; failed: rtl,
-routing, clocks`. Slew, hold, setup, DRC, LVS, power, IR and every other
-check pass; three fail and stand in `signoff/pending`: `rtl` (the pairing
-of merged registers is lost again on the final layout), `routing` (one
-corner-spacing violation on M4 that the detailed router did not count) and
-`clocks` (port register skew at SS, 0.054 ns against 0.047).
-Figures below name their run; `closure` is the latest.
+The design is not signed off. Its latest full sign-off run is the second
+clean rebuild of the frozen RTL (c3217ed): `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone with an empty build folder, flow of
+commit 6b7673c, sign-off run at commit 10e0b49 (record
+`runs/closure2.rst`, figures in `runs/signoff.csv`). The verdict was
+`SIGNOFF FAIL mud (not signed off): 26 passed; failed: clocks; open:
+slack`. Routing, rtl, slew, DRC, LVS, power, IR and every other check pass.
+Two fail: `slack` (one setup endpoint at -10.0 ps and one hold endpoint at
+-4.4 ps) and `clocks` (one port register 1.9 ps over the skew limit at SS).
+The fixes of both slack misses are committed (d89bb73, f8323aa) and have
+not yet been through detailed route and sign-off. Figures below name their
+run; `closure2` is the latest.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS, 5% OCV, 28 ps uncertainty | 941 ps, WNS >= 0 | +3.7 ps at SS in func; all 36 slack items of both modes at SS, TT and FF pass | `closure` |
-| hold, 8 ps uncertainty | >= 0 | +11.7 ps at SS, +3.6 ps at FF (a corner-turn path; scan links are no longer the worst) | `closure` |
-| detailed route | no violation | 0 violations, 67 min of routing on 12 threads, 35.3 GB | `closure` |
-| cycles per 20 MHz subframe, two candidates | at most 36,500 (one lane, doubled data pass) | 36,119 | bench workload, `closure` |
+| core clock, setup at SS, 5% OCV, 28 ps uncertainty | 941 ps, WNS >= 0 | **-10.0 ps** at SS in func on one endpoint (`dec_ready` into `dec_data[24]_reg`); the ECO's clock swaps moved the port budgets after it had timed them | `closure2` |
+| hold, 8 ps uncertainty | >= 0 | +5.1 ps at SS; **-4.4 ps** at FF in func and shift on `scan_in[0]` into the first flop of chain 0 | `closure2` |
+| detailed route | no violation | 0 violations, 74 min of routing on 12 threads, 34.7 GB | `closure2` |
+| cycles per 20 MHz subframe, two candidates | at most 36,500 (one lane, doubled data pass) | 36,119 | bench workload, `closure2` |
 | decision latency | 16 cycles | 16 cycles with one lane | bench, every run |
-| cells | about 82,000 with one lane | 81,727 at synthesis as sign-off counts them | `closure` |
-| die area | at most 47,600 um2 | 47,589 um2 (275.40 um by 172.80 um, fixed at RTL freeze) | `closure` |
-| RTL against the netlist | sign-off `rtl` | **fails**: 384 of 8,555 registers and 118 SRAM inputs read as different, 54 RTL registers without a partner; equiv and gatesim pass | `closure` |
-| port register skew | 5% of the period (47 ps) | **0.054 ns** at SS in func, 6 of 678 port registers over | `closure` |
-| slew | 0.32 ns | 0.3029 ns at worst (SS), none over | `closure` |
-| utilization on a 1.6:1 outline | 46% | 43.07% on the final layout (the flat mapping took 4% of the cell area off after the outline was sized) | `closure`, `check-final` |
-| SLVT share | at most 32% | 23.66% of cells on the final layout | `closure`, `check-final` |
-| pins, macros, keep-outs, chains, layers | as specified | all pass `scripts/check_layout.py --routed` | `closure`, `check-final` |
-| scan shift through all 16 chains | every chain flushes | pass | `closure`, `make scan-flush` |
-| control outputs known after reset | no X | pass, 0 of 9 control outputs unknown | `closure`, `make xcheck` |
-| coverage of lines and branches | 90% | 100% lines, 99.82% branches | `closure` |
-| mutants | 85% of 30, 70% of 20 | 27 of 30, 18 of 20; survivor 105 proven equivalent, 12, 21 and 96 unproven, 20 unreachable by any input | `closure`, `make -k formal` |
-| IR drop, power, DRC, LVS | sign-off limits | IR drop 0.60% on each rail at 37.28 mW (TT, estimates: the SRAMs' power is their Liberty figure); grid, DRC (0 violations in the 101 windows checked) and LVS pass | `closure` |
-| routing | no open, short or rule violation | 0 opens, 0 shorts, **1 Corner_Spacing violation on M4** | `closure` |
+| cells | about 82,000 with one lane | 81,727 at synthesis as sign-off counts them | `closure2` |
+| die area | at most 47,600 um2 | 47,589 um2 (275.40 um by 172.80 um, fixed at RTL freeze) | `closure2` |
+| RTL against the netlist | sign-off `rtl` | pass, 7 of 7 items; the check's pairing of merged registers changes with the scan chain order, and `make lockstep` compares the netlist with the RTL's outputs too (LOCKSTEP PASS, 11,052 clk cycles, 196 of 236 output bits toggling) | `closure2` |
+| port register skew | 5% of the period (47 ps) | **0.0489 ns** at SS in func, 1 of 677 port registers over (the end of a chain of gated despreader flops); 0.039 ns at TT, 0.036 ns at FF | `closure2` |
+| slew | 0.32 ns | 0.316 ns at worst (SS), none over | `closure2` |
+| utilization on a 1.6:1 outline | 46% | 43.07% on the final layout (the flat mapping took 4% of the cell area off after the outline was sized) | `closure2`, `check-final` |
+| SLVT share | at most 32% | 23.66% of cells on the final layout | `closure2`, `check-final` |
+| pins, macros, keep-outs, chains, layers | as specified | all pass `scripts/check_layout.py --routed` | `closure2`, `check-final` |
+| scan shift through all 16 chains | every chain flushes | pass | `closure2`, `make scan-flush` |
+| control outputs known after reset | no X | pass, 0 of 9 control outputs unknown | `closure2`, `make xcheck` |
+| coverage of lines and branches | 90% | 100% lines, 99.82% branches | `closure2` |
+| mutants | 85% of 30, 70% of 20 | 27 of 30, 18 of 20; survivor 105 proven equivalent, 12, 21 and 96 unproven, 20 unreachable by any input | `closure2`, `make -k formal` |
+| IR drop, power, DRC, LVS | sign-off limits | IR drop 0.60% on each rail at 37.27 mW (TT, estimates: the SRAMs' power is their Liberty figure); grid, DRC (0 violations in the 101 windows checked) and LVS pass | `closure2` |
+| routing | no open, short or rule violation | 0 opens, 0 shorts, 0 rule violations | `closure2` |
 
 Closed: the specification, the reference model with its cases, the RTL of
 every unit (frozen), the testbench (twelve runs, coverage and mutants
 passing), the constraints of both modes, the flow from RTL to GDS with its
 ECO stage, the own scripts (final layout check, scan flush, reset X check,
-each with a fault target), the outline, the locked goals (one lane, die
-area), the slew limit, restart of every stage by content, and the hand-off
-views with their parent check (`runs/views.rst`, made on the `signoff_pass`
-layout).
+lockstep against the RTL, each with a fault target), the outline, the
+locked goals (one lane, die area), the slew limit, restart of every stage
+by content, routing, the rtl check on the latest run, and the hand-off
+views with their parent check (`runs/views.rst`, made on the
+`signoff_pass` layout).
 
 Open (rows of `signoff/pending`, with their figures):
-- `routing`: one corner-spacing violation on M4 at (104.8, 84.8) um between
-  two nets made by the flow's repair, which the detailed router counted as
-  clean.
-- `rtl`: the final layout of the clean rebuild loses the pairing of
-  registers that synthesis merged, as the frozen pass did before its global
-  route repair dropped pin swaps, clones and buffer removal. It fails now
-  from the clock tree database on, after the restitch by arrival and the
-  tree stage's repair (`runs/closure.rst`, section 10).
-- `clocks`: port register skew at SS is 0.054 ns against 0.047 ns; not yet
-  diagnosed.
+- `slack`: the ECO slowed 41 clock buffers for hold, which moved the mean
+  clock arrival from which every port budget counts, and it kept timing
+  against the old reference; the final stage and sign-off read -10.0 ps
+  on `dec_ready`. The ECO now reads the SDC again after each pass
+  (d89bb73), which gave +3.10 ps on the same database. The hold of
+  `scan_in[0]` lost 15 ps to routing from the 10 ps margin of global route,
+  and no swap can mend a port path; a 25 ps hold guard at the chains'
+  first flops before routing (f8323aa) gave +35.1 ps at global route.
+- `clocks`: chain 12 ends on a flop behind the despreader's clock gates,
+  which the routed tree clocks 49 ps after the port registers' mean at SS.
+  The restitch picks chain ends on the tree stage's estimate, on which
+  those branches looked on time; chains made only of such flops need
+  their ends drawn from other branches.
 - The sign-off DRC ran on 101 of 504 windows, LVS traced metal to pins with
   no device deck, and the IR drop was fed at the 13 supply pin shapes of
   each rail, as the command does by default.
 - The global route stage's estimate reads up to 57% less load than the
-  extraction on the SRAM channel nets; slew passes in this run on its
-  routing, not by a repair that sees those nets (`runs/closure.rst`,
+  extraction on the SRAM channel nets; slew passes on this routing at
+  0.316 ns, not by a repair that sees those nets (`runs/closure.rst`,
   section 2).
 
 ## Tools
@@ -114,8 +118,8 @@ runs `signoff run --early` on the placed database. Other targets:
 | `make cases` | regenerates `tests/cases/` from `model/gen_cases.py` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages under `build/mud/`, each restarting from the stage whose inputs changed |
 | `make check-layout`, `check-grid` | floorplan, pin, macro, scan, layer and supply checks of the placed design |
-| `make check-final`, `scan-flush`, `xcheck` | the own checks of the final layout and netlist |
-| `make check-layout-fault`, `check-final-fault`, `scan-flush-fault`, `xcheck-fault` | show that each own check fails on a spoiled input |
+| `make check-final`, `scan-flush`, `xcheck`, `lockstep` | the own checks of the final layout and netlist; `lockstep` replays a testbench run's inputs into the netlist and compares its outputs with the RTL's |
+| `make check-layout-fault`, `check-final-fault`, `scan-flush-fault`, `xcheck-fault`, `lockstep-fault` | show that each own check fails on a spoiled input |
 | `make views` | the hand-off views of the final layout under `build/mud/views/` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC, timing reports, manifest); also run by `make signoff` |
 | `make views-check`, `views-check-fault` | a parent that holds the macro by its LEF and SS model reads the block's own port slacks; the fault target shows the comparison failing on a changed budget |
 | `make -k formal` | the equivalence proofs of the surviving mutants (`formal/README.rst`); 12, 21 and 96 do not finish |
