@@ -144,7 +144,7 @@ $(BUILD)/4_1_tree.odb: $(BUILD)/3_3_place.odb $(call src,flow/cts.tcl) $(LOAD) $
 
 # Each chain is put in order of its flops' leaf clock nets, latest clock
 # first, so that the links need no hold buffers for skew between leaves; its
-# two ends, which are port registers, go to the flops nearest the mean arrival
+# two ends, which are port registers, go to the ungated flops nearest the mean
 $(BUILD)/4_2_restitch.odb: $(BUILD)/4_1_tree.odb $(call src,scripts/scan.py scripts/flow_settings.py) \
                            $(call section,design scan)
 	$(call stage,4_2_restitch,$(ODB_PY) scripts/scan.py restitch $< $@ \

@@ -343,6 +343,57 @@ def remove_dead_repeaters(net):
     return removed
 
 
+def behind_clock_gate(inst):
+    """True if a clock gate lies between the flop's clock pin and the root."""
+    net = inst.findITerm("CLK").getNet()
+    while net is not None:
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            return False
+        master = drivers[0].getInst().getMaster()
+        if is_clock_gate(master):
+            return True
+        if not is_repeater(master):
+            return False
+        inputs = [iterm for iterm in drivers[0].getInst().getITerms() if iterm.isInputSignal()]
+        net = inputs[0].getNet()
+    return False
+
+
+def trade_ends(block, headers, chains, arrivals, domain_mean, first_stage):
+    """Give every chain two flops on ungated clock branches that may end it.
+
+    Clock gate branches drift against the mean from the tree's estimate to
+    the routed layout (35 ps late on the despreader's banks, 48 ps early on
+    the lane's products), so the chain ends, which are port registers, are
+    drawn from ungated flops only. A chain with fewer than two takes them
+    from other chains, nearest the mean first, and gives the same number of
+    its own flops back, so that every chain keeps its length.
+    """
+    free = {}
+    for index, names in chains.items():
+        free[index] = [name for name in names
+                       if not first_stage.search(name) and not behind_clock_gate(block.findInst(name))]
+    traded = 0
+    for index in sorted(chains):
+        clock = headers[index][0]
+        mean = domain_mean[clock]
+        while len(free[index]) < 2:
+            donors = [(abs(arrivals[name] - mean), other, name)
+                      for other in sorted(chains) if other != index and headers[other][0] == clock
+                      and len(free[other]) > 2 for name in free[other]]
+            if not donors:
+                raise ScanError(f"chain {index}: no flop on an ungated clock branch may end it")
+            _, other, name = min(donors)
+            given = [flop for flop in chains[index] if flop not in free[index]][-1]
+            chains[other][chains[other].index(name)] = given
+            chains[index][chains[index].index(given)] = name
+            free[other].remove(name)
+            free[index].append(name)
+            traded += 1
+    return free, traded
+
+
 def read_arrivals(path):
     arrivals = {}
     with open(path) as handle:
@@ -366,6 +417,7 @@ def restitch(block, settings, chain_file, output_file, arrivals):
                 raise ScanError(f"no clock arrival for {name}")
             domain_times.setdefault(headers[index][0], []).append(arrivals[name])
     domain_mean = {clock: sum(times) / len(times) for clock, times in domain_times.items()}
+    ungated, traded = trade_ends(block, headers, chains, arrivals, domain_mean, first_stage)
 
     records = []
     removed = 0
@@ -409,12 +461,12 @@ def restitch(block, settings, chain_file, output_file, arrivals):
         # period of the mean clock arrival at the port registers. Ordered by
         # arrival alone, the chain began at its latest leaf and ended at its
         # earliest: the clean rebuild's port skew read 0.054 ns at SS against
-        # 0.047 ns, on the last flops of six chains. The two flops nearest
-        # the clock's mean arrival take the ends instead; the two links next
-        # to them are left to hold repair.
+        # 0.047 ns, on the last flops of six chains. The two ungated flops
+        # nearest the clock's mean arrival take the ends instead; the two
+        # links next to them are left to hold repair.
         mean = domain_mean[headers[index][0]]
         order = {inst.getName(): position for position, inst in enumerate(chain)}
-        candidates = sorted((inst for inst in chain if not first_stage.search(inst.getName())),
+        candidates = sorted((inst for inst in chain if inst.getName() in ungated[index]),
                             key=lambda inst: (abs(arrivals[inst.getName()] - mean), order[inst.getName()]))
         if len(candidates) < 2:
             raise ScanError(f"chain {index} has fewer than two flops that may end it")
@@ -456,7 +508,8 @@ def restitch(block, settings, chain_file, output_file, arrivals):
     print(f"restitched {len(records)} chains by leaf clock net: links between leaves "
           f"{links_before} before, {links_after} after; links launched over {step:g} ps "
           f"before they capture {early_before} before, {early_after} after; {removed} repeaters removed; "
-          f"chain ends at most {worst_end:.1f} ps from their clock's mean arrival")
+          f"chain ends at most {worst_end:.1f} ps from their clock's mean arrival, "
+          f"{traded} flops traded between chains for ungated ends")
 
 
 # -----------------------------------------------------------------------------
