@@ -81,10 +81,14 @@ and the routed tree clocks them about 35 ps later against the mean (555.1
 against 494.4 ps at SS without derates, timed on the final database). The
 ends of chains 10, 11 and 12 all read 549 to 555 ps there. A chain whose
 flops all lie on such a branch has no end near the mean, so its ends must
-come from other flops: the next restitch should draw the 32 ends from flops
-on the ungated branches and trade them into the chains, keeping the chain
-lengths. That is not done yet, and ``clocks`` stands in
-``signoff/pending``.
+come from other flops. Commit 39edffa draws the ends only from flops with
+no clock gate above them, and a chain with fewer than two such flops trades
+flops with the others, keeping every chain's length. On this run's tree no
+trade was needed, and the new ends of all 16 chains read 487 to 498 ps on
+this run's routed layout at SS, against a mean of 494 ps. With chains 10
+to 13 marked as gated in a trial on the same tree, 8 flops were traded,
+and the lengths and the set of flops stayed the same. The change has not
+been routed, and ``clocks`` stands in ``signoff/pending``.
 
 3. RTL against the final netlist
 ================================
@@ -323,8 +327,9 @@ run ``closure``.
   sign-off. A build from this run's tree database with both was started
   and had reached detailed route when this record was written.
 - The end choice of section 2 works on the tree stage's arrivals, which
-  the routed tree shifts by up to 35 ps on the despreader's gated branches.
-  Chains made only of such flops need ends from other branches.
+  the routed tree shifts by up to 35 ps on the despreader's gated branches;
+  commit 39edffa takes the ends from ungated branches only, not yet
+  routed.
 - The rtl check's outcome depends on the scan chain order (section 3). It
   passed on this run's final database and may fail on another for no
   functional reason. ``make lockstep`` now runs in the own checks.

@@ -33,8 +33,8 @@ commit 6b7673c, sign-off run at commit 10e0b49 (record
 slack`. Routing, rtl, slew, DRC, LVS, power, IR and every other check pass.
 Two fail: `slack` (one setup endpoint at -10.0 ps and one hold endpoint at
 -4.4 ps) and `clocks` (one port register 1.9 ps over the skew limit at SS).
-The fixes of both slack misses are committed (d89bb73, f8323aa) and have
-not yet been through detailed route and sign-off. Figures below name their
+The fixes of all three misses are committed (d89bb73, f8323aa, 39edffa)
+and have not yet been through detailed route and sign-off. Figures below name their
 run; `closure2` is the latest.
 
 | target | specification | measured | run |
@@ -80,9 +80,10 @@ Open (rows of `signoff/pending`, with their figures):
   first flops before routing (f8323aa) gave +35.1 ps at global route.
 - `clocks`: chain 12 ends on a flop behind the despreader's clock gates,
   which the routed tree clocks 49 ps after the port registers' mean at SS.
-  The restitch picks chain ends on the tree stage's estimate, on which
-  those branches looked on time; chains made only of such flops need
-  their ends drawn from other branches.
+  The restitch picked chain ends on the tree stage's estimate, on which
+  those branches looked on time. Commit 39edffa draws the ends from
+  ungated branches only (487 to 498 ps on this run's routed layout against
+  a mean of 494 ps), not yet routed.
 - The sign-off DRC ran on 101 of 504 windows, LVS traced metal to pins with
   no device deck, and the IR drop was fed at the 13 supply pin shapes of
   each rail, as the command does by default.
