@@ -10,21 +10,19 @@ Hand-off views of the sign-off run, parent check
 1. Setup
 ========
 
-The views were written from the final database of run ``signoff_pass``
-(``6_final.odb`` and ``6_final.gds``), the full run of the frozen RTL in a
-fresh clone at commit 0310934 with the flow of commit d860ba1. The files
-were copied into a scratch build folder, and ``make views views-check
-views-check-fault`` ran there on 4 threads with ``mk/views.mk`` read after
-the Makefile. The final database and GDS were marked as old (``make -o``),
-since the flow scripts in the working tree have changed since that run and
-would otherwise have rebuilt them. The view scripts were those of the
-working tree.
+The views were written by ``make signoff`` in run ``closure2`` (the second
+clean rebuild, ``runs/closure2.rst``), from its final database and GDS,
+after its sign-off run. The manifest names commit 10e0b49 with a dirty
+tree, because the sign-off run had just rewritten ``runs/signoff.csv``.
+Every view came from one OpenROAD session at a time, and each Liberty model
+from a session with only its own corner loaded: the abstract and netlists
+(25 s), one extraction (43 s), a report session for each mode at SS and FF
+(79 to 110 s each) and a model session for each of SS, TT and FF (153 to
+166 s each), 15 minutes in all. The parent check took 10 s.
 
-Every view came from one OpenROAD session at a time: the abstract and
-netlists (35 s), one extraction (61 s), a report session for each mode at
-SS and FF (81 to 106 s each) and a model session for each of SS, TT and FF
-(133 to 150 s each), 15 minutes in all. The parent check took 14 s. The
-figures below are those of the last run, from an empty views folder.
+The views were first built on the layout of run ``signoff_pass``, where
+the parent check was brought up. Section 2 gives the faults found on the
+way, with that run's figures.
 
 2. Causes and fixes
 ===================
@@ -50,8 +48,8 @@ optimistic. The model session now writes the derated delays into an SDF
 (``scripts/derate_sdf.py``, 0.95 and 1.05, 0.90 and 1.10 on the SRAMs),
 reads it back and removes the derates. In a trial at SS, the worst setup
 slack of ``re_valid`` read 30.26 ps and that of ``dec_valid`` 270.25 ps
-both with the derates and from the derated SDF. The model session of the
-last run wrote::
+both with the derates and from the derated SDF. The model session of run
+``signoff_pass`` wrote::
 
     derate_sdf.py: 333297 cell and 206006 net delays derated
     539303 of 539303 delays annotated from the derated SDF
@@ -97,31 +95,37 @@ block's own slack                                   28.05        40.49         3
 3. Views
 ========
 
-The manifest of the last run lists the views and their sizes, given in the
-following table.
+The manifest of run ``closure2`` lists the views and their sizes, given in
+the following table.
 
 =====================================  ===============  ====================================================
 file                                   bytes            contents
 =====================================  ===============  ====================================================
-``mud.gds``                            168,266,138      layout as the flow streams it
-``mud.lef``                            89,160           abstract
-``mud.v``                              10,338,165       final netlist
-``mud_power.v``                        13,104,999       final netlist with supply pins
-``mud_SS.spef``, TT, FF                151,229,029      flow extraction, identical at the three corners
+``mud.gds``                            167,984,282      layout as the flow streams it
+``mud.lef``                            89,131           abstract
+``mud.v``                              10,314,156       final netlist
+``mud_power.v``                        13,071,360       final netlist with supply pins
+``mud_SS.spef``, TT, FF                150,681,088      flow extraction, identical at the three corners
                                        each
-``mud_func_SS.lib``                    460,495          functional timing model at SS
-``mud_func_TT.lib``                    459,969          functional timing model at TT
-``mud_func_FF.lib``                    459,757          functional timing model at FF
-``mud_func.sdc``                       265,960          functional constraints as sign-off reads them
-``mud_shift.sdc``                      249,932          shift constraints as sign-off reads them
-``mud_MODE_CORNER_*.rpt``              1,309 to 11,042  setup, hold, ports and clocks, 16 files
+``mud_func_SS.lib``                    460,471          functional timing model at SS
+``mud_func_TT.lib``                    459,947          functional timing model at TT
+``mud_func_FF.lib``                    459,717          functional timing model at FF
+``mud_func.sdc``                       235,856          functional constraints as sign-off reads them
+``mud_shift.sdc``                      247,567          shift constraints as sign-off reads them
+``mud_MODE_CORNER_*.rpt``              1,300 to 10,725  setup, hold, ports and clocks, 16 files
 =====================================  ===============  ====================================================
 
-The block's own reports equal sign-off's slacks of run ``signoff_pass`` in
-functional mode::
+The block's own reports equal sign-off's slacks of run ``closure2`` in
+functional mode, misses included::
 
-    func SS   worst slack max 2.80     worst slack min 0.26
-    func FF   worst slack max 191.04   worst slack min 1.62
+    func SS   worst slack max -9.99    worst slack min 5.13
+    func FF   worst slack max 195.94   worst slack min -4.44
+
+The SS model session read -7.71 ps and +6.89 ps, 2.3 ps and 1.8 ps better
+than the block, because it drops the driving cell of the clock pins. The
+fast model carries the fast delays: the clock-to-output arc of
+``dec_valid`` starts at 396 ps in the FF model against 655 ps at SS
+(checked on the first clean rebuild's views, which the same scripts wrote).
 
 4. Parent check
 ===============
@@ -136,30 +140,31 @@ is given in the following table (setup, and hold on the inputs).
 ==========  ===  ======  ==========  ===========  ==========
 group       dir  check   block (ps)  parent (ps)  difference
 ==========  ===  ======  ==========  ===========  ==========
-re          in   setup   28.05       30.26        +2.21
-re          in   hold    40.30       43.59        +3.29
-re          out  setup   40.49       41.31        +0.82
-desc        in   setup   88.00       90.21        +2.21
-desc        in   hold    38.97       41.44        +2.47
-desc        out  setup   45.71       46.52        +0.81
-est         in   setup   225.86      228.08       +2.22
-est         in   hold    32.39       36.29        +3.90
-est         out  setup   128.37      129.23       +0.86
-dec         in   setup   2.80        5.01         +2.21
-dec         in   hold    76.63       80.38        +3.75
-dec         out  setup   215.69      216.53       +0.84
-apb         in   setup   4,209.27    4,211.10     +1.83
-apb         in   hold    41.88       44.82        +2.94
-apb         out  setup   4,704.66    4,705.30     +0.64
-scan_clk    in   setup   252.79      255.09       +2.30
-scan_clk    in   hold    33.43       36.13        +2.70
-scan_clk    out  setup   194.63      195.37       +0.74
-scan_pclk   in   setup   5,848.14    5,849.97     +1.83
-scan_pclk   in   hold    49.76       52.20        +2.44
-scan_pclk   out  setup   5,818.99    5,819.63     +0.64
+re          in   setup   20.37       22.64        +2.27
+re          in   hold    50.58       53.79        +3.21
+re          out  setup   56.29       57.05        +0.76
+desc        in   setup   62.51       64.79        +2.28
+desc        in   hold    49.33       51.75        +2.42
+desc        out  setup   58.81       59.55        +0.74
+est         in   setup   219.53      221.80       +2.27
+est         in   hold    41.95       45.80        +3.85
+est         out  setup   145.04      145.83       +0.79
+dec         in   setup   -9.99       -7.71        +2.28
+dec         in   hold    85.67       89.35        +3.68
+dec         out  setup   229.62      230.40       +0.78
+apb         in   setup   4,217.28    4,219.08     +1.80
+apb         in   hold    40.73       43.84        +3.11
+apb         out  setup   4,703.99    4,704.64     +0.65
+scan_clk    in   setup   243.11      245.41       +2.30
+scan_clk    in   hold    5.13        8.27         +3.14
+scan_clk    out  setup   166.78      167.41       +0.63
+scan_pclk   in   setup   5,848.77    5,850.58     +1.81
+scan_pclk   in   hold    49.47       52.12        +2.65
+scan_pclk   out  setup   5,803.62    5,804.32     +0.70
 ==========  ===  ======  ==========  ===========  ==========
 
-Every group agrees within the check's 5 ps. The parent reads 1.8 to 3.9 ps
+Every group agrees within the check's 5 ps, the missed ``dec`` input
+budget of run ``closure2`` included. The parent reads 1.8 to 3.9 ps
 more on the inputs because the block's SDC drives its clock pins with a
 ``BUFx4_ASAP7_75t_L`` (24.3 ps late, 20.9 ps early at SS), which the
 derates spread between the reference register and the capturing register
@@ -169,8 +174,8 @@ with no common-path credit, and the model leaves that driver out.
 constraints from 376 to 386 ps, and the check failed as it should::
 
     budget fault caught:
-    FAIL  re         inp  setup         28.05        20.26      -7.79
-    FAIL  re         out  setup         40.49        31.31      -9.18
+    FAIL  re         inp  setup         20.37        12.64      -7.73
+    FAIL  re         out  setup         56.29        47.05      -9.24
 
 The abstract script and the SDF derating stop on a bad input too. Given a
 listing that expects 464 south pins, and an SDF without net delays, they
@@ -195,7 +200,11 @@ wrote::
   back. Both anchor their port delays at the SS reference registers.
 - The shift reports leave the registers behind clock gates untimed (OpenSTA
   passes no edge through a gate whose test enable is held at 1), so their
-  hold figures (+22.14 ps at SS, +5.45 ps at FF) are not sign-off's.
-- The views were written from the database of run ``signoff_pass``, not
-  from a rebuild with the current flow scripts, and ``make signoff`` does
-  not run them yet.
+  hold figures (+4.73 ps at SS, -0.95 ps at FF in run ``closure2``) are not
+  sign-off's (-4.4 ps at FF).
+- The views of run ``closure2`` come from a layout that is not signed off
+  (``signoff/pending``: setup -10.0 ps on ``dec_ready``, hold -4.4 ps at FF
+  on ``scan_in[0]``, port skew 1.9 ps over at SS), and the parent check
+  compares SS only.
+- LEF and Liberty are not committed, so sign-off's ``rebuilt`` check has
+  nothing to compare.

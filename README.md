@@ -66,8 +66,8 @@ ECO stage, the own scripts (final layout check, scan flush, reset X check,
 lockstep against the RTL, each with a fault target), the outline, the
 locked goals (one lane, die area), the slew limit, restart of every stage
 by content, routing, the rtl check on the latest run, and the hand-off
-views with their parent check (`runs/views.rst`, made on the
-`signoff_pass` layout).
+views with their parent check (`runs/views.rst`, rebuilt on the `closure2`
+layout).
 
 Open (rows of `signoff/pending`, with their figures):
 - `slack`: the ECO slowed 41 clock buffers for hold, which moved the mean
