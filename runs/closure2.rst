@@ -339,5 +339,6 @@ run ``closure``.
 - The run was stopped once after its ECO and restarted twice at the ECO by
   content (section 1); every stage before the ECO ran once.
 - The hand-off views were rebuilt by ``make signoff`` after the sign-off
-  run; their record, ``runs/views.rst``, still gives the figures of the
-  ``signoff_pass`` layout.
+  run, and their parent check passed (``runs/views.rst``). The integration
+  notes (``doc/integration.rst``) still give the figures of run
+  ``signoff_pass``.
