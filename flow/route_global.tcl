@@ -12,6 +12,14 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
 set_wire_rc -clock -layer $clock_wire_layer
 
+# The extraction reads M7 at 1.3 times the platform's capacitance. M7 carries
+# long nets at the height of the SRAMs, among them write data that climbs a
+# macro channel to its pin column, so the estimates after global route take
+# M7 at that value. The other layers extract at or below the platform's
+# values and are kept. The command clears a layer's resistance when none is
+# given, so the platform's M7 value is repeated.
+set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 0.1911
+
 # The router finds the clock nets, which it keeps on the clock layers, from
 # the SDC's clocks, so the SDC is read ahead of it, with the port budgets
 # taken on the placement's parasitics as after the tree

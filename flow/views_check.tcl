@@ -8,6 +8,8 @@ source flow/views_ports.tcl
 
 set views  $build/views
 set out    $::env(CHECK_OUT)
+set corner $::env(CHECK_CORNER)
+set model  mud_func_$corner
 set budget_sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/func.sdc"}]
 # Largest difference between block and parent slack that passes, in ps
 set tolerance 5.0
@@ -17,26 +19,30 @@ file mkdir $out
 # Views in a fresh session
 # -----------------------------------------------------------------------------
 
+# One corner for each session. With the slow libraries loaded beside the
+# fast ones, the timer would give the fast model's parent slow delays and
+# hide a hold miss.
+if {$corner ni {SS FF}} {
+    error "CHECK_CORNER is $corner, not SS or FF"
+}
+
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 read_lef $views/mud.lef
-foreach file [liberty_files SS] {
+foreach file [liberty_files $corner] {
     read_liberty $file
 }
-read_liberty $views/mud_func_SS.lib
+read_liberty $views/$model.lib
 
 set master [[ord::get_db] findMaster mud]
 if {$master eq "NULL"} {
     error "$views/mud.lef holds no macro mud"
 }
 puts "mud.lef: [$master getWidth] by [$master getHeight] dbu, [llength [$master getMTerms]] pins"
-proc check_model {library} {
-    set liberty [sta::find_liberty $library]
-    if {$liberty eq "NULL" || [$liberty find_liberty_cell mud] eq "NULL"} {
-        error "no cell mud in library $library"
-    }
-    puts "$library: cell mud read"
+set liberty [sta::find_liberty $model]
+if {$liberty eq "NULL" || [$liberty find_liberty_cell mud] eq "NULL"} {
+    error "no cell mud in library $model"
 }
-check_model mud_func_SS
+puts "$model: cell mud read"
 
 # -----------------------------------------------------------------------------
 # Parent
@@ -70,8 +76,8 @@ close $handle
 read_verilog $out/mud_parent.v
 link_design mud_parent
 set linked [get_full_name [get_lib_cells -of_objects [get_cells u_mud]]]
-if {$linked ne "mud_func_SS/mud"} {
-    error "the parent linked $linked, not the slow model"
+if {$linked ne "$model/mud"} {
+    error "the parent linked $linked, not $model"
 }
 
 # -----------------------------------------------------------------------------
@@ -108,7 +114,7 @@ set records [$reader eval {set records}]
 interp delete $reader
 
 # Clock arrivals at the reference registers, from the model's header
-set source [open $views/mud_func_SS.lib]
+set source [open $views/$model.lib]
 set header [read $source 4000]
 close $source
 set reference {}
@@ -116,7 +122,7 @@ foreach {match clock early late} [regexp -all -inline -line {^\s+(\w+)\s+\S+\s+(
     dict set reference $clock [list $early $late]
 }
 if {[lsort [dict keys $reference]] ne [lsort [list $core_clock $apb_clock]]} {
-    error "no reference arrivals for $core_clock and $apb_clock in the header of $views/mud_func_SS.lib"
+    error "no reference arrivals for $core_clock and $apb_clock in the header of $views/$model.lib"
 }
 
 # A recorded port argument is the stub's one-element list {ports ARGUMENTS}
@@ -172,7 +178,7 @@ puts "$budget_sdc: [llength $records] constraints read, $delays port delays set"
 # Comparison
 # -----------------------------------------------------------------------------
 
-write_port_table $out/mud_parent_SS_ports.rpt
+write_port_table $out/mud_parent_${corner}_ports.rpt
 
 proc read_table {file} {
     set rows {}
@@ -185,15 +191,15 @@ proc read_table {file} {
     close $handle
     return $rows
 }
-set block  [read_table $views/mud_func_SS_ports.rpt]
-set parent [read_table $out/mud_parent_SS_ports.rpt]
+set block  [read_table $views/mud_func_${corner}_ports.rpt]
+set parent [read_table $out/mud_parent_${corner}_ports.rpt]
 
 # Output hold is not compared: the model's clock-to-output arcs hold the
 # latest arrival only. Resets are bounded to their synchronizers, which the
 # parent cannot name.
 set compared 0
 set failed 0
-set handle [open $out/comparison.txt w]
+set handle [open $out/comparison_$corner.txt w]
 puts $handle [format "%-5s %-10s %-4s %-6s %12s %12s %10s" "" group dir check "block (ps)" "parent (ps)" "difference"]
 dict for {key values} $block {
     lassign $key group direction
@@ -224,14 +230,10 @@ dict for {key values} $block {
 if {!$compared} {
     incr failed
 }
-puts $handle "[expr {$failed ? "VIEWS FAIL" : "VIEWS PASS"}] ($compared slacks compared, $failed over $tolerance ps apart)"
+puts $handle "[expr {$failed ? "VIEWS FAIL" : "VIEWS PASS"}] $corner ($compared slacks compared, $failed over $tolerance ps apart)"
 close $handle
 
-# The fast model is read last, since the parent would link it in place of
-# the slow one
-read_liberty $views/mud_func_FF.lib
-check_model mud_func_FF
-
 if {$failed} {
-    error "$failed of $compared port group slacks of the parent are over $tolerance ps from the block's, see $out/comparison.txt"
+    error "$failed of $compared port group slacks of the parent at $corner are over $tolerance ps from the block's,\
+        see $out/comparison_$corner.txt"
 }

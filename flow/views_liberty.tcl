@@ -88,11 +88,52 @@ write_sdf -digits 6 -no_timestamp $work/$model.sdf
 exec $::env(PYTHON) scripts/derate_sdf.py $work/$model.sdf $work/${model}_derated.sdf \
     --early $early --late $late --cell $macro_master $macro_early $macro_late >@ stdout
 
+# The SDF writer keeps one delay for each output edge of an IOPATH, so a
+# non-unate arc set reads back the delay of one input edge for both. The
+# RVT FF library (the 250407 release) has such a default arc beside the
+# conditional ones of XOR2x2 and XNOR2x2, which came back up to 3 ps off.
+# Their delays are kept here and set again, derated, after the SDF.
+set scene [sta::cmd_scene]
+set split_cells {}
+foreach cell [lsort -unique [get_lib_cells -of_objects [get_cells *]]] {
+    if {$cell eq "NULL"} continue
+    foreach arc_set [$cell timing_arc_sets] {
+        set ends [lmap arc [$arc_set timing_arcs] {$arc to_edge_name}]
+        if {[llength $ends] > [llength [lsort -unique $ends]]} {
+            lappend split_cells [get_name $cell]
+            break
+        }
+    }
+}
+set split_arcs {}
+foreach name $split_cells {
+    foreach inst [get_cells -filter "ref_name == $name" *] {
+        foreach edge [sta::instance_edges $inst] {
+            set arcs [$edge timing_arcs]
+            set ends [lmap arc $arcs {$arc to_edge_name}]
+            if {[llength $ends] == [llength [lsort -unique $ends]]} continue
+            foreach arc $arcs {
+                lappend split_arcs [list $name $edge $arc \
+                    [$edge arc_delay $arc $scene min] [$edge arc_delay $arc $scene max]]
+            }
+        }
+    }
+}
+
 # Conditional arcs that the SDF writer repeats under COND are not found again
 # (STA-0191); their unconditional entry is read, which the count below shows
 suppress_message STA 191
 read_sdf $work/${model}_derated.sdf
 unset_timing_derate
+
+foreach item $split_arcs {
+    lassign $item name edge arc first last
+    lassign [expr {$name eq $macro_master ? [list $macro_early $macro_late] : [list $early $late]}] low high
+    sta::set_arc_delay $edge $arc $scene min [expr {$first * $low}]
+    sta::set_arc_delay $edge $arc $scene max [expr {$last * $high}]
+}
+puts "[llength $split_arcs] arcs of non-unate sets set again from their own delays\
+    ([expr {[llength $split_cells] ? $split_cells : "none"}])"
 report_annotated_delay > $work/${model}_annotated.rpt
 set source [open $work/${model}_annotated.rpt]
 set annotation [read $source]

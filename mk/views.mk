@@ -78,28 +78,52 @@ $(VIEWS)/mud_func_%.lib: $(VIEWS)/mud_func.sdc $(VIEWS)/mud_%.spef $(LOAD) \
 # Consistency
 # -----------------------------------------------------------------------------
 
-CHECK_VIEWS := $(VIEWS)/mud.lef $(VIEWS)/mud.v $(VIEWS)/mud_func_SS.lib $(VIEWS)/mud_func_FF.lib \
-               $(VIEWS)/mud_func_SS_ports.rpt $(call src,flow/views_check.tcl flow/views_ports.tcl)
+CHECK_CORNERS := SS FF
+CHECK_VIEWS   := $(VIEWS)/mud.lef $(VIEWS)/mud.v \
+                 $(foreach corner,$(CHECK_CORNERS),$(VIEWS)/mud_func_$(corner).lib $(VIEWS)/mud_func_$(corner)_ports.rpt) \
+                 $(call src,flow/views_check.tcl flow/views_ports.tcl)
 
-# A parent that holds the macro by its abstract and SS model, under the
-# functional budgets, must read the block's own port slacks at SS
+# A parent that holds the macro by its abstract and one corner's model, under
+# the functional budgets, must read the block's own port slacks at that
+# corner. Each corner is a session of its own, and both run before a failure
+# is reported.
 views-check: $(CHECK_VIEWS)
-	$(call stage,7_views_check,CHECK_OUT=$(VIEWS)/check $(ODB_TCL) flow/views_check.tcl)
-	@cat $(VIEWS)/check/comparison.txt
+	@status=0; \
+	for corner in $(CHECK_CORNERS); do \
+	    stage=7_views_check_$$corner; start=$$(date +%s); rm -f $(VIEWS)/check/comparison_$$corner.txt; \
+	    if CHECK_CORNER=$$corner CHECK_OUT=$(VIEWS)/check $(ODB_TCL) flow/views_check.tcl \
+	            > $(BUILD)/$$stage.log 2>&1; then \
+	        echo "$$stage $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/times.txt; \
+	    else \
+	        tail -n 30 $(BUILD)/$$stage.log; echo "$$stage failed, see $(BUILD)/$$stage.log"; status=1; \
+	    fi; \
+	    cat $(VIEWS)/check/comparison_$$corner.txt 2>/dev/null; \
+	done; \
+	exit $$status
 
 # The comparison must fail when one budget of the parent differs from the
-# block's: the RE stream's input budget is raised by 10 ps
-FAULT_SDC := $(VIEWS)/check/fault/func.sdc
+# block's: at SS the RE stream's input budget is raised by 10 ps, and at FF
+# the minimum input delay of every interface, which only the hold side sees
+FAULT := $(VIEWS)/check/fault
 
 views-check-fault: $(CHECK_VIEWS)
-	@mkdir -p $(dir $(FAULT_SDC))
-	sed 's/^\( *re  *\)376$$/\1386/' constraints/func.sdc > $(FAULT_SDC)
-	cp constraints/common.tcl $(dir $(FAULT_SDC))
-	@grep -q '^ *re  *386$$' $(FAULT_SDC) || { echo "the re budget of constraints/func.sdc was not changed"; exit 1; }
-	@if CHECK_SDC=$(FAULT_SDC) CHECK_OUT=$(VIEWS)/check/fault $(ODB_TCL) flow/views_check.tcl \
-	        > $(VIEWS)/check/fault/check.log 2>&1; then \
-	    cat $(VIEWS)/check/fault/comparison.txt; echo "views_check.tcl passed with the re budget changed"; exit 1; \
-	fi
-	@grep -q '^FAIL  re ' $(VIEWS)/check/fault/comparison.txt || { \
-	    tail -n 20 $(VIEWS)/check/fault/check.log; echo "no FAIL line for the re group"; exit 1; }
-	@echo "budget fault caught:"; grep '^FAIL' $(VIEWS)/check/fault/comparison.txt
+	@rm -rf $(FAULT); mkdir -p $(FAULT)/SS $(FAULT)/FF
+	sed 's/^\( *re  *\)376$$/\1386/' constraints/func.sdc > $(FAULT)/SS/func.sdc
+	cp constraints/common.tcl $(FAULT)/SS/
+	cp constraints/func.sdc $(FAULT)/FF/
+	sed 's/-min 0       \$$inputs$$/-min 10      $$inputs/' constraints/common.tcl > $(FAULT)/FF/common.tcl
+	@grep -q '^ *re  *386$$' $(FAULT)/SS/func.sdc || { echo "the re budget of constraints/func.sdc was not changed"; exit 1; }
+	@grep -q -- '-min 10  *\$$inputs$$' $(FAULT)/FF/common.tcl || { \
+	    echo "the minimum input delay of constraints/common.tcl was not changed"; exit 1; }
+	@for corner in $(CHECK_CORNERS); do \
+	    if CHECK_CORNER=$$corner CHECK_SDC=$(FAULT)/$$corner/func.sdc CHECK_OUT=$(FAULT)/$$corner \
+	            $(ODB_TCL) flow/views_check.tcl > $(FAULT)/$$corner/check.log 2>&1; then \
+	        cat $(FAULT)/$$corner/comparison_$$corner.txt; \
+	        echo "views_check.tcl passed at $$corner with a budget changed"; exit 1; \
+	    fi; \
+	done
+	@grep -q '^FAIL  re ' $(FAULT)/SS/comparison_SS.txt || { \
+	    tail -n 20 $(FAULT)/SS/check.log; echo "no FAIL line for the re group at SS"; exit 1; }
+	@grep -q -E '^FAIL +\w+ +inp +hold ' $(FAULT)/FF/comparison_FF.txt || { \
+	    tail -n 20 $(FAULT)/FF/check.log; echo "no FAIL line for an input hold slack at FF"; exit 1; }
+	@echo "budget faults caught:"; grep -H '^FAIL' $(FAULT)/SS/comparison_SS.txt $(FAULT)/FF/comparison_FF.txt

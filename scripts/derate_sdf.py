@@ -17,6 +17,11 @@ def scale(match, early, late):
     return f"({low}:{typical}:{high})"
 
 
+def early_only(match):
+    low = match.group(1)
+    return f"({low}::{low})" if low else match.group(0)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("source")
@@ -28,7 +33,7 @@ def main():
     args = parser.parse_args()
 
     cells = {name: (float(early), float(late)) for name, early, late in args.cell}
-    counts = {"IOPATH": 0, "INTERCONNECT": 0}
+    counts = {"IOPATH": 0, "INTERCONNECT": 0, "HOLD": 0}
     celltype = None
     section = None
 
@@ -41,6 +46,16 @@ def main():
                 section = "delay"
             elif "(TIMINGCHECK" in line:
                 section = "check"
+
+            # Under on-chip variation the SDF reader gives every timing check
+            # its late value. A hold or removal check is timed with the early
+            # one, which differed by up to 4.3 ps at FF and 7.2 ps at SS, so
+            # both fields get the early value.
+            if section == "check" and re.match(r"\s*\((HOLD|REMOVAL) ", line):
+                line, replaced = TRIPLET.subn(early_only, line)
+                if replaced != 1:
+                    sys.exit(f"derate_sdf.py: not one check triplet in: {line.strip()}")
+                counts["HOLD"] += 1
 
             kind = "IOPATH" if "(IOPATH" in line else "INTERCONNECT" if "(INTERCONNECT" in line else None
             if kind:
@@ -58,7 +73,8 @@ def main():
     if not counts["IOPATH"] or not counts["INTERCONNECT"]:
         sys.exit(f"derate_sdf.py: {args.source} has {counts['IOPATH']} cell and "
                  f"{counts['INTERCONNECT']} net delays")
-    print(f"derate_sdf.py: {counts['IOPATH']} cell and {counts['INTERCONNECT']} net delays derated")
+    print(f"derate_sdf.py: {counts['IOPATH']} cell and {counts['INTERCONNECT']} net delays derated, "
+          f"{counts['HOLD']} hold and removal checks set to their early value")
 
 
 if __name__ == "__main__":
