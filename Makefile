@@ -51,7 +51,7 @@ endef
 
 .PHONY: all flow synth floorplan place ci-place check-layout check-layout-fault \
         check-grid picture clean-flow FORCE cases cases-check model-test bench \
-        mutants verify early ci
+        mutants verify early ci range-cases
 
 all: flow
 flow: place
@@ -280,6 +280,37 @@ early: $(BUILD)/3_2_scan.odb
 	$(SIGNOFF) --early $< --out build/signoff/early
 
 # -----------------------------------------------------------------------------
+# Range cases
+# -----------------------------------------------------------------------------
+
+# Cases that drive the narrowed datapath widths to their bounds, run on the
+# bench beside its own twelve runs, each as TEST:CASE:SEED. Verilator's
+# report after the finish, whose lines start with '- ', is not read.
+RANGE_RUNS  := corners:extremes:1 stalls:extremes:7 corners:limits:1 corners:presence:1
+RANGE_BENCH := build/range-bench
+RTL_FILES   := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+VERILATOR   ?= verilator
+
+range-cases:
+	@mkdir -p $(RANGE_BENCH)
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	    -j $(THREADS) --Mdir $(RANGE_BENCH)/obj --top-module mud_tb -o bench \
+	    tb/netlist/clock_gate_model.sv tb/models/fakeram_256x128.sv $(RTL_FILES) tb/mud_tb_pkg.sv tb/mud_tb.sv \
+	    > $(RANGE_BENCH)/build.log 2>&1 \
+	    || { tail -n 20 $(RANGE_BENCH)/build.log; exit 1; }
+	@status=0; \
+	for run in $(RANGE_RUNS); do \
+	    IFS=: read -r test case seed <<< "$$run"; log=$(RANGE_BENCH)/$$test.$$case.log; \
+	    $(RANGE_BENCH)/obj/bench +test=$$test +case=$$case +seed=$$seed +period_ns=0.941 > $$log 2>&1; \
+	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|Assertion failed|%Error' $$log; then \
+	        echo "$$test $$case: BENCH PASS"; \
+	    else \
+	        tail -n 5 $$log; echo "$$test $$case: failed, see $$log"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
 # Netlist simulations and final layout checks
 # -----------------------------------------------------------------------------
 
@@ -320,4 +351,4 @@ signoff: $(BUILD)/6_final.gds
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci: model-test cases-check verify ci-place early
+ci: model-test cases-check verify range-cases ci-place early

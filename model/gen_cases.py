@@ -4,6 +4,7 @@
 # Writes the testbench cases under tests/cases
 # -----------------------------------------------------------------------------
 
+import copy
 import os
 
 os.environ["OMP_NUM_THREADS"] = "1"
@@ -500,6 +501,119 @@ def case_short():
     ]
 
 
+def case_extremes():
+    rng = np.random.default_rng(800)
+    subframes = []
+
+    # largest window sums: every PRB driven the same way, so that S, U and NA
+    # of the five-point window and NA of the four-point edge windows are full scale
+    flat = realistic(801, sf=4, first=40, count=9, own_hyp=2, window=5, snr_db=30.0, start=1, crs=1,
+                     vshift=3, users=[user(1, coverage=1.0)])
+    drive_pilots(flat, 1, [[(a % 2, +1 if a < 2 else -1) for a in range(4)] for _ in range(9)])
+    flat.config.det_thresh = 1 << 20
+    align_data(flat, 1, rng, 0.2)
+    flat.truth = {"note": "full-scale pilots of one sign on every PRB of hypothesis 1, window 5"}
+    subframes.append(flat)
+
+    # largest slope numerator: a step between PRBs 3 and 4 matches the signs
+    # of kb(x) in the five-point windows of PRBs 3 and 4
+    step = realistic(802, sf=9, first=80, count=8, own_hyp=3, window=5, snr_db=30.0, start=2, crs=2,
+                     vshift=0, users=[user(2, coverage=1.0)])
+    directions = [-1, -1, -1, -1, +1, +1, +1, +1]
+    drive_pilots(step, 2, [[(a % 2, d if a < 2 else -d) for a in range(4)] for d in directions])
+    step.config.det_thresh = 1 << 20
+    align_data(step, 2, rng, 0.2)
+    step.truth = {"note": "full-scale pilots of hypothesis 2 with a sign step in the middle, window 5"}
+    subframes.append(step)
+
+    for subframe, hyp in ((flat, 1), (step, 2)):
+        result = mm.run_subframe(subframe)
+        if hyp not in result.candidates:
+            raise RuntimeError(f"hypothesis {hyp} not detected: candidates {result.candidates}")
+    return subframes
+
+
+def case_limits():
+    subframes = []
+    full_scale = [(0, +1), (0, -1), (1, +1), (1, -1)]
+
+    # 2 T N at 2^32 and just above it, where a 32-bit product wraps to a small
+    # value and would let every hypothesis pass
+    for index, thresh in enumerate((1 << 25, (1 << 25) + 1)):
+        wrap = realistic(1000 + index, expect=[2], sf=3 + index, first=20, count=64, own_hyp=1, window=3,
+                         snr_db=24.0, own_power_db=-2.0, coupling=0.05, users=[user(2, coverage=1.0)])
+        drive_pilots(wrap, 2, [full_scale] * 64)
+        wrap.config.det_thresh = thresh
+        wrap.descriptor.tag = index
+        if mm.run_subframe(wrap).candidates:
+            raise RuntimeError(f"threshold {thresh:#x} with 64 PRBs passes a hypothesis")
+        wrap.truth = {"note": f"full-scale pilots of hypothesis 2, 2 T N = 2^32 + {2 * 64 * thresh - (1 << 32)}"}
+        subframes.append(wrap)
+
+    # largest threshold on the largest allocation
+    top = realistic(1002, expect=[0], sf=8, first=0, count=100, own_hyp=3, window=5, snr_db=24.0,
+                    own_power_db=-2.0, coupling=0.05, users=[user(0, coverage=1.0)])
+    top.config.det_thresh = (1 << 32) - 1
+    top.descriptor.tag = 2
+    if mm.run_subframe(top).candidates:
+        raise RuntimeError("largest threshold passes a hypothesis")
+    top.truth = {"note": "threshold 2^32 - 1 with 100 PRBs"}
+    subframes.append(top)
+
+    # largest energy that a full-scale allocation reaches, one step either
+    # side of the threshold
+    for index, passes in enumerate((True, False)):
+        high = realistic(1003, expect=[0], sf=9, first=0, count=100, own_hyp=2, window=3, snr_db=24.0,
+                         own_power_db=-2.0, coupling=0.05, users=[user(0, coverage=1.0)])
+        drive_pilots(high, 0, [full_scale] * 100)
+        energy = int(pilot_energies(high)[0])
+        words = 2 * high.descriptor.count
+        high.config.det_thresh = (energy - 1) // words if passes else -(-energy // words)
+        high.descriptor.tag = 3 + index
+        if (0 in mm.run_subframe(high).candidates) != passes:
+            raise RuntimeError(f"full-scale threshold edge, passes {passes}")
+        high.truth = {"note": f"full-scale pilots of hypothesis 0, energy {energy}, threshold just "
+                              f"{'below' if passes else 'at or above'} it"}
+        subframes.append(high)
+    return subframes
+
+
+def case_presence():
+    settings = dict(count=6, first=30, window=3, snr_db=30.0, own_power_db=-3.0, coupling=0.05)
+    base = realistic(800, expect=[1, 2], sf=4, own_hyp=0, tag=6,
+                     users=[user(1, coverage=1.0), user(2, power_db=-1.0, coverage=1.0)], **settings)
+    base.descriptor.nv = 0xFFFF
+    result = mm.run_subframe(base)
+    prbs = [prb for candidate in result.prb_results for prb in candidate]
+    nre = prbs[0].nre
+    if any(prb.nre != nre for prb in prbs):
+        raise RuntimeError("counted REs differ between PRBs")
+    strongest = max(prb.gsum for prb in prbs)
+
+    def variant(pres_thresh, tag, note, present):
+        subframe = copy.deepcopy(base)
+        subframe.config.pres_thresh = pres_thresh
+        subframe.descriptor.tag = tag
+        outcome = mm.run_subframe(subframe)
+        flags = [prb.present for candidate in outcome.prb_results for prb in candidate
+                 if present != 1 or prb.gsum == strongest]
+        if any(flag != present for flag in flags):
+            raise RuntimeError(f"presence threshold {pres_thresh}: {flags}")
+        subframe.truth = {"note": note}
+        return subframe
+
+    # PT nre at or just above 2^29 leaves low bits far below every Gsum
+    wrap = -(-(1 << 29) // nre)
+    if all(prb.gsum <= (wrap * nre) % (1 << 29) for prb in prbs):
+        raise RuntimeError("low bits of PT nre not below Gsum")
+    return [
+        variant(wrap, 0, "PT nre at 2^29 or just above it, nv at full scale", 0),
+        variant((1 << 24) - 1, 1, "largest presence threshold", 0),
+        variant((strongest - 1) // nre, 2, "PT nre just below the largest Gsum", 1),
+        variant(-(-strongest // nre), 3, "PT nre at or just above the largest Gsum", 0),
+    ]
+
+
 CASE_LIST = (
     ("workload", case_workload),
     ("cands", case_cands),
@@ -508,6 +622,9 @@ CASE_LIST = (
     ("errors", case_errors),
     ("framing", case_framing),
     ("short", case_short),
+    ("extremes", case_extremes),
+    ("limits", case_limits),
+    ("presence", case_presence),
 )
 
 # -----------------------------------------------------------------------------

@@ -191,16 +191,19 @@ module mud_corner_turn #(
     // Antenna collection
     // -------------------------------------------------------------------------
 
+    // The collection, bank and issue registers hold the complement of the REs.
+    // The library flop has only an inverted output, so the multiplexers and
+    // the issue port then take it without an inverter per bit.
     logic [2:0][191:0] collect;
 
     for (genvar a = 0; a < 3; a++) begin : g_collect
-        logic [191:0] beat_copy;
+        logic [191:0] beat_copy_n;
 
         always_ff @(posedge collect_clk[a]) begin
-            beat_copy <= beat_data;
+            beat_copy_n <= ~beat_data;
         end
 
-        assign collect[a] = beat_copy;
+        assign collect[a] = ~beat_copy_n;
     end
 
     // -------------------------------------------------------------------------
@@ -255,19 +258,19 @@ module mud_corner_turn #(
                     assign source[a][j] = beat_data[24 * j +: 24];
                 end
             end else begin : g_bank
-                logic [23:0] bank;
+                logic [23:0] bank_n;
 
                 if (a < 3) begin : g_collected
                     always_ff @(posedge bank_clk) begin
-                        bank <= collect[a][24 * j +: 24];
+                        bank_n <= ~collect[a][24 * j +: 24];
                     end
                 end else begin : g_register
                     always_ff @(posedge bank_clk) begin
-                        bank <= beat_data[24 * j +: 24];
+                        bank_n <= ~beat_data[24 * j +: 24];
                     end
                 end
 
-                assign source[a][j] = bank;
+                assign source[a][j] = ~bank_n;
             end
         end
     end
@@ -307,13 +310,17 @@ module mud_corner_turn #(
         issue_count <= count_now;
     end
 
+    logic [LANES-1:0][95:0] issue_re_n;
+
     always_ff @(posedge issue_clk) begin
         for (int l = 0; l < LANES; l++) begin
             for (int a = 0; a < 4; a++) begin
-                issue_re[l][24 * a +: 24] <= source[a][LANES * item + l];
+                issue_re_n[l][24 * a +: 24] <= ~source[a][LANES * item + l];
             end
         end
     end
+
+    assign issue_re = ~issue_re_n;
 
     // -------------------------------------------------------------------------
     // Estimate words of two blocks

@@ -103,10 +103,15 @@ module mud_decide #(
     // Estimate energy and presence sums
     // -------------------------------------------------------------------------
 
+    // Both open PRBs share one adder per sum, as in the lane. Gsum is below
+    // 2^29, so the presence sum only keeps a sticky bit 29 above its low bits.
     logic [1:0][28:0] energy_sum;
-    logic [1:0][31:0] presence_sum;
+    logic [1:0][29:0] presence_sum;
     logic [22:0]      energy_add;
     logic [25:0]      presence_add;
+    logic [28:0]      energy_next;
+    logic [29:0]      presence_next;
+    logic [28:0]      energy_final;
 
     always_comb begin
         energy_add   = '0;
@@ -117,47 +122,123 @@ module mud_decide #(
         end
     end
 
+    always_comb begin
+        logic [28:0] energy_previous;
+        logic [28:0] presence_previous;
+        energy_previous   = first_1 ? 29'd0 : energy_sum[item_prb[1]];
+        presence_previous = first_1 ? 29'd0 : presence_sum[item_prb[1]][28:0];
+        energy_next       = 29'(prefix_sum(34'(energy_previous), 34'(energy_add)));
+        presence_next     = 30'(prefix_sum(34'(presence_previous), 34'(presence_add)));
+        presence_next[29] = presence_next[29] | (~first_1 & presence_sum[item_prb[1]][29]);
+    end
+
     always_ff @(posedge clk) begin
-        for (int p = 0; p < 2; p++) begin
-            if (valid_1 && item_prb[1] == 1'(p)) begin
-                energy_sum[p]   <= 29'(prefix_sum(first_1 ? 34'd0 : 34'(energy_sum[p]), 34'(energy_add)));
-                presence_sum[p] <= 32'(prefix_sum(first_1 ? 34'd0 : 34'(presence_sum[p]), 34'(presence_add)));
-            end
+        if (valid_1) begin
+            energy_sum[item_prb[1]]   <= energy_next;
+            presence_sum[item_prb[1]] <= presence_next;
         end
+    end
+
+    // The new Gsum is also kept apart for the penalty, to keep the PRB select
+    // out of the product stage. It needs no enable, because it is read only
+    // for the valid item one edge later.
+    always_ff @(posedge clk) begin
+        energy_final <= energy_next;
     end
 
     // -------------------------------------------------------------------------
     // Penalty
     // -------------------------------------------------------------------------
 
-    // nv 355 is fixed for the subframe. The product with Gsum is split into
-    // five slices so that each stage holds one narrow multiply or one sum.
-    logic [24:0]      noise_scale;
-    logic [28:0]      energy_final;
-    logic [4:0][33:0] penalty_part;
-    logic [25:0]      penalty;
-    logic [1:0]       present;
+    // K = nv 355 is fixed for the subframe, so its radix-4 digits are
+    // registered one edge after K. The 13 digit rows of Gsum K are reduced to
+    // a carry-save pair in the first stage, and the pair and the rounding bit
+    // are added in the second. Gsum K + 2^27 is below 2^53.
+    localparam int DIGITS = 13;
+    localparam int LEVELS = 5;
+    localparam int WIDTH  = 53;
+    localparam int ROW_COUNT [LEVELS + 1] = '{13, 9, 6, 4, 3, 2};
 
-    assign energy_final = energy_sum[item_prb[2]];
+    // Every row but the first stands with its sign bit inverted, and the
+    // first row carries the sum of their offsets above its own sign, which
+    // takes bits 30 to 32. The sign of digit i enters row i + 1 at 2i.
+    function automatic logic [WIDTH-1:0] row_offsets();
+        logic [WIDTH-1:0] total;
+        total = '0;
+        for (int i = 0; i < DIGITS; i++) begin
+            total = total - (WIDTH'(1) << (30 + 2 * i));
+        end
+        return total & ~(WIDTH'(3) << 30);
+    endfunction
+
+    localparam logic [WIDTH-1:0] OFFSET = row_offsets();
+
+    logic [24:0]                            noise_scale;
+    logic [DIGITS-1:0]                      digit_one;
+    logic [DIGITS-1:0]                      digit_two;
+    logic [DIGITS-1:0]                      digit_neg;
+    logic [LEVELS:0][DIGITS-1:0][WIDTH-1:0] tree;
+    logic [1:0][WIDTH-1:0]                  penalty_pair;
+    logic [24:0]                            penalty;
+    logic [1:0]                             present;
+
+    // Digit rows
+    for (genvar i = 0; i < DIGITS; i++) begin : g_row
+        logic [29:0] magnitude;
+        logic [29:0] value;
+        assign magnitude = ({1'b0, energy_final} & {30{digit_one[i]}})
+                         | ({energy_final, 1'b0} & {30{digit_two[i]}});
+        assign value     = magnitude ^ {30{digit_neg[i]}};
+        if (i == 0) begin : g_first
+            assign tree[0][i] = OFFSET | WIDTH'({~digit_neg[i], digit_neg[i], digit_neg[i], value});
+        end else begin : g_next
+            assign tree[0][i] = (WIDTH'({~digit_neg[i], value}) << (2 * i))
+                              | (WIDTH'(digit_neg[i - 1]) << (2 * i - 2));
+        end
+    end
+
+    // Carry-save levels
+    for (genvar level = 0; level < LEVELS; level++) begin : g_level
+        localparam int COUNT  = ROW_COUNT[level];
+        localparam int GROUPS = COUNT / 3;
+
+        for (genvar g = 0; g < GROUPS; g++) begin : g_group
+            logic [WIDTH-1:0] a;
+            logic [WIDTH-1:0] b;
+            logic [WIDTH-1:0] c;
+            assign a = tree[level][3 * g];
+            assign b = tree[level][3 * g + 1];
+            assign c = tree[level][3 * g + 2];
+            assign tree[level + 1][2 * g]     = a ^ b ^ c;
+            assign tree[level + 1][2 * g + 1] = ((a & b) | (a & c) | (b & c)) << 1;
+        end
+
+        for (genvar r = 3 * GROUPS; r < COUNT; r++) begin : g_pass
+            assign tree[level + 1][r - GROUPS] = tree[level][r];
+        end
+    end
 
     always_ff @(posedge clk) begin
         noise_scale <= 25'(wk_nv) * 25'd355;
+        for (int i = 0; i < DIGITS; i++) begin
+            logic [27:0] bits;
+            logic [2:0]  triple;
+            bits         = {2'b00, noise_scale, 1'b0};
+            triple       = bits[2 * i +: 3];
+            digit_one[i] <= triple[1] ^ triple[0];
+            digit_two[i] <= (triple == 3'b100) | (triple == 3'b011);
+            digit_neg[i] <= triple[2] & ~(triple[1] & triple[0]);
+        end
         if (item_end[2]) begin
-            present[item_prb[2]] <= 32'(energy_final) > presence_sum[item_prb[2]];
+            present[item_prb[2]] <= ~presence_sum[item_prb[2]][29]
+                                  & (energy_final > presence_sum[item_prb[2]][28:0]);
         end
-        for (int s = 0; s < 5; s++) begin
-            penalty_part[s] <= 34'(energy_final) * 34'(noise_scale[5 * s +: 5]);
-        end
-        penalty <= 26'((54'(penalty_part[0])
-                      + (54'(penalty_part[1]) << 5)
-                      + (54'(penalty_part[2]) << 10)
-                      + (54'(penalty_part[3]) << 15)
-                      + (54'(penalty_part[4]) << 20)
-                      + 54'h800_0000) >> 28);
+        penalty_pair <= tree[LEVELS][1:0];
+        penalty      <= 25'((penalty_pair[0] + penalty_pair[1] + (WIDTH'(1) << 27)) >> 28);
         if (item_end[4]) begin
             lane_penalty[0] <= 28'(penalty);
             lane_penalty[1] <= 28'(penalty) << 1;
-            lane_penalty[2] <= (28'(penalty) << 1) + 28'(penalty);
+            lane_penalty[2] <= 28'((27'(penalty) << 1) + 27'(penalty));
         end else begin
             lane_penalty <= '0;
         end
@@ -194,7 +275,7 @@ module mud_decide #(
     logic             prb_close;
     logic             close_prb;
     logic [1:0]       frame_error;
-    logic [1:0][6:0]  prb_index;
+    logic [1:0][5:0]  prb_block;
     logic [1:0]       second_pass;
     logic [2:0]       read_pending;
     logic [2:0]       read_prb;
@@ -207,7 +288,7 @@ module mud_decide #(
     always_ff @(posedge clk) begin
         if (prb_close) begin
             frame_error[close_prb] <= beat_frame_err;
-            prb_index[close_prb]   <= {beat_block, close_prb};
+            prb_block[close_prb]   <= beat_block;
             second_pass[close_prb] <= beat_pass == 2'd3;
         end
     end
@@ -233,12 +314,14 @@ module mud_decide #(
 
     logic        decide_now;
     logic        decide_prb;
+    logic [6:0]  decide_index;
     logic [1:0]  best;
     logic [31:4] best_total;
     logic [15:0] best_metric;
 
-    assign decide_now = item_end[DECIDE - 1];
-    assign decide_prb = item_prb[DECIDE - 1];
+    assign decide_now   = item_end[DECIDE - 1];
+    assign decide_prb   = item_prb[DECIDE - 1];
+    assign decide_index = {prb_block[decide_prb], decide_prb};
 
     always_comb begin
         if (total[0] <= total[1] && total[0] <= total[2]) begin
@@ -263,6 +346,10 @@ module mud_decide #(
     assign keep_result  = (ncand == 2'd2) & ~second_pass[decide_prb];
     assign write_result = decide_now & keep_result;
 
+    // A result word is written only with ncand 2, when the decision holds
+    // the outcome in its low bits
+    assign res_wdata = {109'd0, decision[18:0]};
+
     always_ff @(posedge clk) begin
         if (rst) begin
             decision_valid <= 1'b0;
@@ -274,13 +361,12 @@ module mud_decide #(
             res_we         <= write_result;
         end
         if (write_result) begin
-            res_addr <= {1'b0, prb_index[decide_prb]};
+            res_addr <= {1'b0, decide_index};
         end else begin
             res_addr <= {1'b0, beat_block, close_prb};
         end
-        res_wdata       <= {109'd0, outcome};
-        decision[46]    <= prb_index[decide_prb] == wk_count - 7'd1;
-        decision[45:39] <= prb_index[decide_prb] + wk_first;
+        decision[46]    <= decide_index == wk_count - 7'd1;
+        decision[45:39] <= decide_index + wk_first;
         decision[38]    <= frame_error[decide_prb];
         case (ncand)
             2'd0:    decision[37:0] <= '0;
@@ -380,9 +466,15 @@ module mud_decide #(
     // Checks
     // -------------------------------------------------------------------------
 
+    // Gsum bound of 156 REs at 2^21, which sets the penalty width
+    localparam logic [28:0] ENERGY_LIMIT = 29'(156 * (1 << 21));
+
     always_ff @(posedge clk) begin
         if (!rst && push) begin
             assert (pop || queue_count != 2'd3);
+        end
+        if (!rst && valid_1) begin
+            assert (energy_next <= ENERGY_LIMIT);
         end
     end
 

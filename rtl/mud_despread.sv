@@ -191,28 +191,19 @@ module mud_despread (
         end
     end
 
-    mud_gold u_gold_0 (
-        .clk    (gclk),
+    mud_gold u_gold (
+        .clk    (clk),
+        .rst    (rst),
+        .gclk   (gclk),
         .sf     (wk_sf),
-        .nid    (wk_nid0),
-        .scid   (1'b0),
+        .nid0   (wk_nid0),
+        .nid1   (wk_nid1),
         .load   (start_d),
         .step2  (step2),
         .step4  (step4),
         .step32 (step32),
-        .bits   (gold0)
-    );
-
-    mud_gold u_gold_1 (
-        .clk    (gclk),
-        .sf     (wk_sf),
-        .nid    (wk_nid1),
-        .scid   (1'b1),
-        .load   (start_d),
-        .step2  (step2),
-        .step4  (step4),
-        .step32 (step32),
-        .bits   (gold1)
+        .bits0  (gold0),
+        .bits1  (gold1)
     );
 
     // -------------------------------------------------------------------------
@@ -572,12 +563,22 @@ module mud_despread (
     end
 
     logic [3:0][31:0] energy_sum;
+    logic             energy_clock;
 
-    always_ff @(posedge gclk) begin
+    // The sums have their own gate instead of a hold multiplexer
+    mud_clock_gate u_energy_gate (
+        .clk     (clk),
+        .en      (start_d || valid_e),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .gclk    (energy_clock)
+    );
+
+    always_ff @(posedge energy_clock) begin
         for (int h = 0; h < 4; h++) begin
             if (start_d) begin
                 energy_sum[h] <= 32'd0;
-            end else if (valid_e) begin
+            end else begin
                 energy_sum[h] <= energy_sum[h] + 32'(slot_energy[h][1]) + 32'(slot_energy[h][0]);
             end
         end

@@ -1,20 +1,23 @@
 // -----------------------------------------------------------------------------
 // mud_gold.sv
-// Gold sequence generator with matrix jumps
+// Gold sequence generators of both identities
 // -----------------------------------------------------------------------------
 
 module mud_gold (
     input  logic       clk,
+    input  logic       rst,
+    input  logic       gclk,
 
     input  logic [3:0] sf,
-    input  logic [8:0] nid,
-    input  logic       scid,
+    input  logic [8:0] nid0,
+    input  logic [8:0] nid1,
 
     input  logic       load,
     input  logic       step2,
     input  logic       step4,
     input  logic       step32,
-    output logic [3:0] bits
+    output logic [3:0] bits0,
+    output logic [3:0] bits1
 );
 
     // -------------------------------------------------------------------------
@@ -72,36 +75,78 @@ module mud_gold (
     // Initial state
     // -------------------------------------------------------------------------
 
-    // (sf + 1)(2 nid + 1) stays below 2^14 for every legal subframe number
+    // (sf + 1)(2 nid + 1) stays below 2^14 for every legal subframe number.
+    // One multiplier serves both identities in alternate cycles. The working
+    // descriptor is frozen three cycles ahead of load, so both products are
+    // current when the generators load.
+    logic        turn;
+    logic [8:0]  nid;
     logic [13:0] product;
-    logic [30:0] c_init;
+    logic [13:0] product0;
+    logic [13:0] product1;
+    logic [30:0] c_init0;
+    logic [30:0] c_init1;
 
+    assign nid     = turn ? nid1 : nid0;
     assign product = (14'(sf) + 14'd1) * 14'({nid, 1'b1});
-    assign c_init  = {1'b0, product, 15'd0, scid};
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            turn <= 1'b0;
+        end else begin
+            turn <= !turn;
+        end
+        if (turn) begin
+            product1 <= product;
+        end else begin
+            product0 <= product;
+        end
+    end
+
+    assign c_init0 = {1'b0, product0, 15'd0, 1'b0};
+    assign c_init1 = {1'b0, product1, 15'd0, 1'b1};
 
     // -------------------------------------------------------------------------
     // Registers
     // -------------------------------------------------------------------------
 
+    // x1 does not depend on the identity, so both sequences share it
     logic [30:0] x1;
-    logic [30:0] x2;
+    logic [30:0] x2_0;
+    logic [30:0] x2_1;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gclk) begin
         if (load) begin
-            x1 <= X1_START;
-            x2 <= apply(X2_START, c_init);
+            x1   <= X1_START;
+            x2_0 <= apply(X2_START, c_init0);
+            x2_1 <= apply(X2_START, c_init1);
         end else if (step32) begin
-            x1 <= apply(X1_STEP32, x1);
-            x2 <= apply(X2_STEP32, x2);
+            x1   <= apply(X1_STEP32, x1);
+            x2_0 <= apply(X2_STEP32, x2_0);
+            x2_1 <= apply(X2_STEP32, x2_1);
         end else if (step4) begin
-            x1 <= apply(X1_STEP4, x1);
-            x2 <= apply(X2_STEP4, x2);
+            x1   <= apply(X1_STEP4, x1);
+            x2_0 <= apply(X2_STEP4, x2_0);
+            x2_1 <= apply(X2_STEP4, x2_1);
         end else if (step2) begin
-            x1 <= apply(X1_STEP2, x1);
-            x2 <= apply(X2_STEP2, x2);
+            x1   <= apply(X1_STEP2, x1);
+            x2_0 <= apply(X2_STEP2, x2_0);
+            x2_1 <= apply(X2_STEP2, x2_1);
         end
     end
 
-    assign bits = x1[3:0] ^ x2[3:0];
+    assign bits0 = x1[3:0] ^ x2_0[3:0];
+    assign bits1 = x1[3:0] ^ x2_1[3:0];
+
+    // -------------------------------------------------------------------------
+    // Checks
+    // -------------------------------------------------------------------------
+
+    always_ff @(posedge clk) begin
+        if (!rst && load) begin
+            assert (product0 == (14'(sf) + 14'd1) * 14'({nid0, 1'b1}));
+            assert (product1 == (14'(sf) + 14'd1) * 14'({nid1, 1'b1}));
+        end
+    end
 
 endmodule

@@ -48,16 +48,22 @@ module mud_lane (
         return sum;
     endfunction
 
-    function automatic logic [31:0] square16(input logic [15:0] m);
-        logic [31:0] sum;
+    function automatic logic [29:0] square15(input logic [14:0] m);
+        logic [29:0] sum;
         sum = '0;
-        for (int i = 0; i < 16; i++) begin
-            sum = sum + (32'(m[i]) << (2 * i));
-            for (int j = i + 1; j < 16; j++) begin
-                sum = sum + (32'(m[i] & m[j]) << (i + j + 1));
+        for (int i = 0; i < 15; i++) begin
+            sum = sum + (30'(m[i]) << (2 * i));
+            for (int j = i + 1; j < 15; j++) begin
+                sum = sum + (30'(m[i] & m[j]) << (i + j + 1));
             end
         end
         return sum;
+    endfunction
+
+    // A distance with bit 15 set is exactly 32768, whose square is 2^30, so
+    // only the low 15 bits go through the squarer
+    function automatic logic [31:0] square_distance(input logic [15:0] d);
+        return {1'b0, d[15], square15(d[14:0])};
     endfunction
 
     // Square of a signed 10-bit value from its ones' complement magnitude
@@ -67,6 +73,31 @@ module mud_lane (
         negative = q[9];
         m        = q[8:0] ^ {9{negative}};
         return 20'(square9(m)) + (negative ? 20'({m, 1'b1}) : 20'd0);
+    endfunction
+
+    // Signed 10 x 12 product from five radix-4 Booth rows. Each row is the
+    // multiplicand times -2 to 2, inverted when negative with the +1 in its
+    // lowest column, and the constant 22'h2AB000 replaces the sign extensions.
+    function automatic logic [21:0] multiply(input logic [9:0] a, input logic [11:0] b);
+        logic [21:0] sum;
+        logic [10:0] digits;
+        logic [12:0] b_wide;
+        logic        one;
+        logic        two;
+        logic        negative;
+        logic [12:0] row;
+        digits = {a, 1'b0};
+        b_wide = {b[11], b};
+        sum    = 22'h2AB000;
+        for (int k = 0; k < 5; k++) begin
+            one      = digits[2 * k + 1] ^ digits[2 * k];
+            two      = (digits[2 * k + 2] & ~digits[2 * k + 1] & ~digits[2 * k])
+                     | (~digits[2 * k + 2] & digits[2 * k + 1] & digits[2 * k]);
+            negative = digits[2 * k + 2];
+            row      = ((one ? b_wide : 13'd0) | (two ? {b_wide[11:0], 1'b0} : 13'd0)) ^ {13{negative}};
+            sum      = sum + (22'({~row[12], row[11:0]}) << (2 * k)) + (22'(negative) << (2 * k));
+        end
+        return sum;
     endfunction
 
     // Kogge-Stone sum, written out because the default mapping of a wide add
@@ -306,10 +337,10 @@ module mud_lane (
 
     always_ff @(posedge lane_clk) begin
         for (int a = 0; a < 4; a++) begin
-            product[a][0] <= signed'(estimate_issue[2 * a + 1]) * signed'(issue_re[24 * a + 12 +: 12]);
-            product[a][1] <= signed'(estimate_issue[2 * a])     * signed'(issue_re[24 * a +: 12]);
-            product[a][2] <= signed'(estimate_issue[2 * a + 1]) * signed'(issue_re[24 * a +: 12]);
-            product[a][3] <= signed'(estimate_issue[2 * a])     * signed'(issue_re[24 * a + 12 +: 12]);
+            product[a][0] <= multiply(estimate_issue[2 * a + 1], issue_re[24 * a + 12 +: 12]);
+            product[a][1] <= multiply(estimate_issue[2 * a],     issue_re[24 * a +: 12]);
+            product[a][2] <= multiply(estimate_issue[2 * a + 1], issue_re[24 * a +: 12]);
+            product[a][3] <= multiply(estimate_issue[2 * a],     issue_re[24 * a + 12 +: 12]);
         end
         energy <= energy_sum;
     end
@@ -441,7 +472,7 @@ module mud_lane (
 
     always_ff @(posedge lane_clk) begin
         for (int m = 0; m < 3; m++) begin
-            metric[m] <= 24'((33'(square16(distance[m][0])) + 33'(square16(distance[m][1]))) >> 8);
+            metric[m] <= 24'((33'(square_distance(distance[m][0])) + 33'(square_distance(distance[m][1]))) >> 8);
         end
     end
 
@@ -488,5 +519,19 @@ module mud_lane (
     end
 
     assign metric_sum = {prb1_sum, prb0_sum};
+
+    // -------------------------------------------------------------------------
+    // Checks
+    // -------------------------------------------------------------------------
+
+    always_ff @(posedge lane_clk) begin
+        if (!rst && tag_valid[4]) begin
+            for (int m = 0; m < 3; m++) begin
+                for (int x = 0; x < 2; x++) begin
+                    assert (square_distance(distance[m][x]) == 32'(distance[m][x]) * 32'(distance[m][x]));
+                end
+            end
+        end
+    end
 
 endmodule

@@ -207,8 +207,8 @@ module mud_lsfit (
     // gives S = sum of v and, by Horner's rule, U = sum of (hi - x) v, from
     // which both numerators follow with small coefficients
     logic [127:0]     pilot_word;
-    logic [7:0][19:0] sum;
-    logic [7:0][20:0] moment;
+    logic [7:0][18:0] sum;
+    logic [7:0][19:0] moment;
     logic             sums_clock;
 
     always_ff @(posedge clk) begin
@@ -225,11 +225,11 @@ module mud_lsfit (
 
     always_ff @(posedge sums_clock) begin
         for (int l = 0; l < 8; l++) begin
-            sum[l] <= (tag_first[1] ? 20'd0 : sum[l]) + 20'($signed(pilot_word[16 * l +: 16]));
+            sum[l] <= (tag_first[1] ? 19'd0 : sum[l]) + 19'($signed(pilot_word[16 * l +: 16]));
             if (tag_first[1]) begin
-                moment[l] <= 21'd0;
+                moment[l] <= 20'd0;
             end else if (tag_point[1]) begin
-                moment[l] <= moment[l] + 21'($signed(sum[l]));
+                moment[l] <= moment[l] + 20'($signed(sum[l]));
             end
         end
     end
@@ -266,28 +266,82 @@ module mud_lsfit (
         endcase
     end
 
+    // Every coefficient above is the sum of two terms, each zero or a signed
+    // power of two up to 8, so that the numerator is a sum of four shifted
+    // lanes rather than two general products
+    typedef struct packed {
+        logic       enable;
+        logic       negate;
+        logic [1:0] shift;
+    } term_t;
+
+    localparam term_t NONE    = 4'b0000;
+    localparam term_t PLUS_1  = 4'b1000;
+    localparam term_t PLUS_2  = 4'b1001;
+    localparam term_t PLUS_4  = 4'b1010;
+    localparam term_t PLUS_8  = 4'b1011;
+    localparam term_t MINUS_1 = 4'b1100;
+    localparam term_t MINUS_2 = 4'b1101;
+    localparam term_t MINUS_4 = 4'b1110;
+
+    function automatic logic [7:0] split(input logic signed [4:0] coefficient);
+        logic [7:0] parts;
+        unique case (coefficient)
+            -5'sd5:  parts = {MINUS_4, MINUS_1};
+            -5'sd4:  parts = {MINUS_4, NONE};
+            -5'sd3:  parts = {MINUS_4, PLUS_1};
+            -5'sd2:  parts = {MINUS_2, NONE};
+            -5'sd1:  parts = {MINUS_1, NONE};
+            5'sd1:   parts = {PLUS_1, NONE};
+            5'sd2:   parts = {PLUS_2, NONE};
+            5'sd3:   parts = {PLUS_2, PLUS_1};
+            5'sd5:   parts = {PLUS_4, PLUS_1};
+            5'sd6:   parts = {PLUS_4, PLUS_2};
+            5'sd8:   parts = {PLUS_8, NONE};
+            5'sd10:  parts = {PLUS_8, PLUS_2};
+            default: parts = {NONE, NONE};
+        endcase
+        return parts;
+    endfunction
+
+    function automatic logic signed [22:0] shifted(input logic signed [22:0] value, input term_t term);
+        logic signed [22:0] moved;
+        moved = value <<< term.shift;
+        return term.enable ? moved ^ {23{term.negate}} : 23'sd0;
+    endfunction
+
+    term_t [3:0] terms;
+
+    assign terms = {split(coefficient_sum), split(coefficient_moment)};
+
     // Issue: one lane per cycle, the eight lanes of A and then of B
-    logic [19:0]       lane_sum;
-    logic [20:0]       lane_moment;
-    logic signed [4:0] scale_sum;
-    logic signed [4:0] scale_moment;
-    logic [1:0]        reciprocal_1;
-    logic [3:0]        valid_post;
-    logic [3:0]        b_post;
+    logic [18:0] lane_sum;
+    logic [19:0] lane_moment;
+    term_t [3:0] lane_terms;
+    logic [2:0]  correction;
+    logic [1:0]  reciprocal_1;
+    logic [3:0]  valid_post;
+    logic [3:0]  b_post;
 
     always_ff @(posedge clk) begin
         lane_sum     <= sum[issue[2:0]];
         lane_moment  <= moment[issue[2:0]];
-        scale_sum    <= coefficient_sum;
-        scale_moment <= coefficient_moment;
+        lane_terms   <= terms;
+        correction   <= 3'(terms[3].negate) + 3'(terms[2].negate) + 3'(terms[1].negate) + 3'(terms[0].negate);
         reciprocal_1 <= reciprocal;
     end
 
+    // A negative term enters inverted, and the ones that complete the
+    // negations are added together as the correction
     logic signed [22:0] numerator;
     logic [1:0]         reciprocal_2;
 
     always_ff @(posedge clk) begin
-        numerator    <= 23'($signed(lane_sum) * scale_sum) + 23'($signed(lane_moment) * scale_moment);
+        numerator    <= shifted(23'($signed(lane_sum)), lane_terms[3])
+                      + shifted(23'($signed(lane_sum)), lane_terms[2])
+                      + shifted(23'($signed(lane_moment)), lane_terms[1])
+                      + shifted(23'($signed(lane_moment)), lane_terms[0])
+                      + 23'(correction);
         reciprocal_2 <= reciprocal_1;
     end
 
@@ -295,69 +349,70 @@ module mud_lsfit (
     // Multiply by R_D
     // -------------------------------------------------------------------------
 
-    // R_D is 1311, 3277 or 10923, formed from N, 3N and 5N in four shifted
-    // terms. A window of one or two points has R_D = 2^16. The unshifted
-    // term and the rounding constant 2^16 - sign(N) are added a stage early,
-    // so that the product is a sum of four.
-    logic signed [22:0] n1;
-    logic signed [24:0] n3;
-    logic signed [25:0] n5;
-    logic signed [39:0] low_term;
+    // R_D is 1311, 3277 or 10923, formed from N, 3N or 5N in three shifted
+    // terms and an unshifted one. A window of one or two points has R_D =
+    // 2^16. The unshifted term and the rounding constant 2^16 - sign(N) are
+    // added a stage early, so that the product is a sum of four. The product
+    // is within 2^33 in magnitude, so 34 bits hold it.
+    logic signed [22:0] multiple;
+    logic signed [33:0] low_term;
     logic [1:0]         reciprocal_3;
 
     always_ff @(posedge clk) begin
-        logic signed [24:0] triple;
-        logic signed [39:0] unshifted;
-        triple = 25'(numerator) + (25'(numerator) <<< 1);
+        logic signed [22:0] triple;
+        logic signed [33:0] unshifted;
+        triple = numerator + (numerator <<< 1);
         unique case (reciprocal_2)
-            2'd0:    unshifted = 40'sd0;
-            2'd1:    unshifted = 40'(triple);
-            2'd2:    unshifted = 40'(numerator);
-            default: unshifted = -40'(numerator);
+            2'd0:    unshifted = 34'sd0;
+            2'd1:    unshifted = 34'(triple);
+            2'd2:    unshifted = 34'(numerator);
+            default: unshifted = -34'(numerator);
         endcase
-        n1           <= numerator;
-        n3           <= triple;
-        n5           <= 26'(numerator) + (26'(numerator) <<< 2);
-        low_term     <= unshifted + 40'sd65536 - 40'(numerator[22]);
+        unique case (reciprocal_2)
+            2'd1:    multiple <= numerator + (numerator <<< 2);
+            2'd2:    multiple <= triple;
+            default: multiple <= numerator;
+        endcase
+        low_term     <= unshifted + 34'sd65536 - 34'(numerator[22]);
         reciprocal_3 <= reciprocal_2;
     end
 
-    logic signed [39:0] term0;
-    logic signed [39:0] term1;
-    logic signed [39:0] term2;
-    logic signed [22:0] scaled;
+    logic signed [33:0] term0;
+    logic signed [33:0] term1;
+    logic signed [33:0] term2;
+    logic signed [16:0] scaled;
 
     always_comb begin
         unique case (reciprocal_3)
             2'd0: begin
-                term0 = 40'(n1) <<< 16;
-                term1 = 40'd0;
-                term2 = 40'd0;
+                term0 = 34'(multiple) <<< 16;
+                term1 = 34'd0;
+                term2 = 34'd0;
             end
             2'd1: begin
-                term0 = 40'(n5) <<< 11;
-                term1 = 40'(n5) <<< 7;
-                term2 = 40'(n5) <<< 3;
+                term0 = 34'(multiple) <<< 11;
+                term1 = 34'(multiple) <<< 7;
+                term2 = 34'(multiple) <<< 3;
             end
             2'd2: begin
-                term0 = 40'(n3) <<< 10;
-                term1 = 40'(n3) <<< 6;
-                term2 = 40'(n3) <<< 2;
+                term0 = 34'(multiple) <<< 10;
+                term1 = 34'(multiple) <<< 6;
+                term2 = 34'(multiple) <<< 2;
             end
             default: begin
-                term0 = 40'(n1) <<< 10;
-                term1 = 40'(n1) <<< 8;
-                term2 = 40'(n1) <<< 5;
+                term0 = 34'(multiple) <<< 10;
+                term1 = 34'(multiple) <<< 8;
+                term2 = 34'(multiple) <<< 5;
             end
         endcase
     end
 
-    logic signed [39:0] product;
+    logic signed [33:0] product;
 
     assign product = term0 + term1 + term2 + low_term;
 
     always_ff @(posedge clk) begin
-        scaled <= 23'(product >>> 17);
+        scaled <= 17'(product >>> 17);
     end
 
     // -------------------------------------------------------------------------
@@ -366,7 +421,7 @@ module mud_lsfit (
 
     logic [15:0] result;
 
-    assign result = scaled > 23'sd32767 ? 16'h7FFF : scaled < -23'sd32768 ? 16'h8000 : scaled[15:0];
+    assign result = scaled > 17'sd32767 ? 16'h7FFF : scaled < -17'sd32768 ? 16'h8000 : scaled[15:0];
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -447,7 +502,6 @@ module mud_lsfit (
     logic         write_candidate_2;
     logic [7:0]   write_addr_1;
     logic [7:0]   write_addr_2;
-    logic [127:0] write_data_1;
     logic         handoff;
     logic         out_final;
 
@@ -480,7 +534,10 @@ module mud_lsfit (
     end
 
     // The estimate SRAMs sit far from the fit, so the write is registered
-    // twice. A lane read of the same SRAM wins and the write waits.
+    // twice, in est_data and in est_mem_wdata. A word is handed off only when
+    // no write is under way, so est_data holds it until the write is done
+    // and est_mem_wdata can follow est_data without an enable. A lane read
+    // of the same SRAM wins and the write waits.
     logic [1:0] lane_select;
     logic [1:0] write_select;
 
@@ -499,12 +556,11 @@ module mud_lsfit (
     end
 
     always_ff @(posedge clk) begin
-        write_data_1      <= hand_a ? word_a : word_b_data;
         write_addr_1      <= {word_prb, hand_b};
         write_b_1         <= hand_b;
         write_candidate_1 <= word_candidate;
+        est_mem_wdata     <= est_data;
         if (write_valid_1) begin
-            est_mem_wdata     <= write_data_1;
             write_addr_2      <= write_addr_1;
             write_b_2         <= write_b_1;
             write_candidate_2 <= write_candidate_1;
@@ -531,6 +587,20 @@ module mud_lsfit (
             end
             if (write_select[1] && write_b_2) begin
                 fit_stored1 <= fit_stored1 + 7'd1;
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Checks
+    // -------------------------------------------------------------------------
+
+    // The window sums, the numerator and the product are sized for pilot
+    // sums within 24576 in magnitude (six despread values of at most 4096)
+    always_ff @(posedge clk) begin
+        if (!rst && tag_valid[1]) begin
+            for (int l = 0; l < 8; l++) begin
+                assert (16'(pilot_word[16 * l +: 16] + 16'd24576) <= 16'd49152);
             end
         end
     end
