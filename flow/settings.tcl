@@ -45,8 +45,8 @@ set abc_load_ff   3.898
 # -----------------------------------------------------------------------------
 
 # 1.08 um is a whole number of sites, rows and M1 tracks
-set core_width          273.24
-set core_height         170.64
+set core_width          257.04
+set core_height         160.92
 set die_margin          1.08
 set outline_aspect      1.6
 set aspect_tolerance    0.01
@@ -64,7 +64,7 @@ set site_name           asap7sc7p5t
 set pilot_macros    {u_pilot_mem_0.u_macro u_pilot_mem_1.u_macro u_pilot_mem_2.u_macro u_pilot_mem_3.u_macro}
 set estimate_macros {u_est_mem_0.u_macro u_est_mem_1.u_macro}
 set pilot_region    {0 100}
-set estimate_region {223.24 273.24}
+set estimate_region {207.04 257.04}
 set macro_channel   14.0
 set macro_grid      0.048
 
