@@ -160,7 +160,195 @@ severity, the fix and the test or run that covers it.
        core half is reset long before the APB side can send again.
      - bench run reset_both (core reset at every cycle of a report)
 
-2. Status
+2. Release 1.1 area changes
+===========================
+
+The RTL changes of release 1.1 (``runs/area.rst``) were reviewed against the
+detection algorithm, the interface and this specification, with no part in
+making them. Concrete cases were worked through the changed logic, and a
+short simulation settled each case that one could decide. No functional
+fault was found. The table lists the timing hazards, a check recorded
+without a result, an assertion that could never fire, and the checks that
+settled the other questions (severity none).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - The metric stage of ``mud_lane`` lost 21 to 25 ps at synthesis
+       (slack 237.1 ps down to 211.9 ps), and its worst path gained three to
+       four cells, running from the low bits of ``distance`` through the
+       carries below bit 8. Release 1.0 met placed setup by only 2.5 ps, and
+       the lanes set the clock. No placed run has been made on the changed
+       RTL.
+     - medium
+     - Time the placed database before landing. If the metric stage
+       becomes critical, return to ``square16`` for the low columns, or
+       keep the split squarer and move the final sum into the accumulate
+       stage's slack.
+     - placement run ``area_place`` (the lane met setup after repair, worst
+       +4.5 ps at ``product``), then the routed run ``closure4``
+   * - A2
+     - ``res_wdata`` is no longer a register of its own. It is now taken
+       from ``decision[18:0]``, and ``decision`` also feeds the queue and the
+       decision output register at the south-east pins. The path now runs
+       from that flop across the core to the pilot port mux and the pilot
+       SRAM inputs, which are north-west (x 0 to 100), and each of those
+       inputs also needs about 50 ps of hold buffering. In release 1.0 the
+       placer could put the result register anywhere along that route.
+       Function is unchanged, because ``res_we`` and ``decision`` are loaded at
+       the same edge and a result is written only with ``ncand`` 2. Only
+       19 flops were saved, because the constant upper bits were already
+       removed.
+     - medium
+     - Check the path on the placed database. If slack is short, restore
+       a 19-bit result register near the pilot port mux.
+     - placement run ``area_place`` (pilot SRAM inputs +219.7 ps at worst),
+       then setup and hold of the routed run ``closure4``
+   * - A3
+     - In the penalty product stage of ``mud_decide``, the arrival at
+       synthesis without wires rose from 658.7 ps to 664.7 ps, because the
+       mapping put RVT XOR cells on the carry-save levels. No placed
+       timing has been run on it.
+     - low
+     - Confirm on the placed database. If the stage is short, move a
+       carry-save level past the ``penalty_pair`` register, which has
+       254.8 ps of slack at the sum.
+     - placement run ``area_place`` (``u_decide`` +2.1 ps after repair),
+       then the routed run ``closure4``
+   * - A4
+     - The complement storage in ``mud_corner_turn`` inverts each RE twice
+       between the RE input register and the lane issue, so the function
+       is unchanged. The unit's worst path estimated by ABC before
+       buffering rose from 1,413 ps to 1,582 ps. The corner-turn is the
+       wire-bound all-to-all exchange, and the area gain depends on the
+       flop's QN output being used directly. Only a placed run can show
+       whether the change costs anything.
+     - low
+     - Keep the change only if the placed corner-turn paths and the flat
+       cell count both confirm it. Otherwise return to plain storage.
+     - placement run ``area_place`` (``u_corner_turn`` +2.8 ps after
+       repair), then the equivalence check and timing of ``closure4``
+   * - A5
+     - The checks table of the decide area rationale (section 6, Checks)
+       lists ``make verify`` with the result ``VERIFY_RESULT``, a
+       placeholder. Coverage and mutants of the
+       changed ``mud_decide`` therefore have no recorded result, and they
+       count as not run, not as passed.
+     - medium
+     - Run ``make verify`` on the final RTL and record its verdict
+       lines. A failure stands as a miss.
+     - ``make verify`` on commit 858469b: coverage 100% of lines and
+       99.83% of branches, mutants 26 of 30 and 18 of 20
+   * - A6
+     - In ``mud_lane``, the assertion ``!distance[15] ||
+       distance[14:0] == 0`` repeats the clip multiplexer just above it,
+       which stores either the limit (32767 or 32768) or a value no larger
+       than the limit. It can never fire, and it does not check the squarer
+       that depends on it.
+     - low
+     - The assertion now compares ``square_distance(d)`` with ``d * d`` on
+       every valid item, so it holds the bound and the squarer together.
+     - every bench run; with one term of the squarer moved by a bit in a
+       copy of the RTL, the corners run stopped on the assertion. The
+       review compared the two for every ``d`` from 0 to 32768
+   * - A7
+     - Does the radix-4 Booth ``multiply`` of ``mud_lane`` equal the
+       signed 10 by 12 product at the corners (-512 times -2048, digit
+       111, the constant ``22'h2AB000``)?
+     - none
+     - None needed.
+     - review: exhaustive over all 2^22 operand pairs against
+       ``a * b`` (Verilator, 0 mismatches)
+   * - A8
+     - Does the Booth carry-save penalty tree of ``mud_decide`` hold at
+       ``Gsum = 156 * 2^21`` and ``nv = 65535``, where ``Gsum K + 2^27`` is
+       7.611e15 and close to 2^53? The row offset constant was also
+       derived by hand (it must equal ``-(2^32 + sum of 2^(30 + 2i)
+       for i = 1 to 12)``, and bits 30 to 32 are free for row 0's sign
+       bits). It is correct.
+     - none
+     - None needed.
+     - review: the tree and ``penalty`` were compared with the exact
+       product at 2,000,000 points, corners included (Verilator, 0
+       mismatches). Run ``corners:presence`` at ``nv = 65535``
+   * - A9
+     - The 31-bit ``limit`` with ``limit_over`` and the partner-pair
+       ranking of ``mud_detect`` were tested with every own hypothesis and
+       every energy pattern over {0, 2, 3, 7} at ``T = 1, N = 1``
+       (ties included), and with thresholds around ``2 T N = 2^32`` for
+       energies near 2^32 - 1.
+     - none
+     - None needed.
+     - review: a unit harness on ``mud_detect``, 4,024 cases (1,994
+       with no candidate, 739 with one, 1,291 with two, 279 ties) against
+       the 40-bit test and the sort by energy, 0 mismatches. Run
+       ``corners:limits``
+   * - A10
+     - The shared Gold multiplier alternates identities each cycle, so
+       each product can be up to two cycles old. A descriptor accepted at
+       edge E0 freezes the working copy. ``subframe_start`` is high after
+       E2 and ``start_d`` after E3, so the generators load at E4. The
+       products are updated at E1 and E2 from the frozen copy, which leaves
+       one edge of margin. The descriptor stays frozen, because
+       ``desc_ready`` is low until the REPORT state ends. A core reset
+       restarts ``turn``, but no load can come within four edges of it.
+     - none
+     - None needed. Note that ``turn`` and the product registers run on
+       the ungated ``clk``, and while ``desc_ready`` is high they follow
+       ``desc_data``, which is a small power cost.
+     - existing: the product assertion in ``mud_gold`` on every subframe
+       of ``make bench`` (16 of 16 items pass)
+   * - A11
+     - Do the narrowed fit widths hold at full-scale pilots? With
+       ``|P| <= 24576``: the window sum is at most 245,760 (19 bits), the
+       moment at most 10 x 49,152 = 491,520 (20 bits), 5N is used only
+       for three points (at most 1,966,080), 3N for four points (at most
+       2,949,120, 1.42 times below 2^22), and the product is below 2^33.
+       Every coefficient in the case table appears in ``split``. In the
+       path from ``est_data`` to ``est_mem_wdata``, ``est_data`` cannot
+       change while ``write_valid_2`` is set.
+     - none
+     - None needed. The 3N margin depends entirely on the pilot-sum
+       bound, which the new assertion checks.
+     - ``make range-cases``: ``corners:extremes`` and
+       ``stalls:extremes`` pass
+   * - A12
+     - The presence sum keeps 29 bits and a sticky bit 29. A PT nre at
+       2^29 plus 88 would pass without the sticky bit. Gsum is at most
+       327,155,712, which is below 2^29, so the test is exact. The new
+       ``energy_final`` register without an enable lines up with
+       ``item_end[2]``. The energy sums of the despreader, now behind their
+       own gate, take unused values in reset and are cleared by
+       ``start_d`` before every pilot pass.
+     - none
+     - None needed.
+     - ``make range-cases``: ``corners:presence`` passes, and ``make
+       bench`` reset runs pass
+
+The review itself left the following out. Placement, ``make verify`` and
+the routed run named in the table were made after it.
+
+- Placed or routed timing, and hold at FF, for any change.
+- ``make verify`` (coverage and mutants), the netlist simulations, the
+  equivalence check and the proofs under ``formal/``.
+- Power and IR with the added clock gate and the ungated Gold product
+  registers.
+- The unchanged units (``mud_seq``, ``mud_desc``, ``mud_re_ingress``,
+  ``mud_cdc``, ``mud_apb_regs``), the testbench, and the contents of the new
+  cases beyond running them.
+- The area figures in the rationale fragments, and the claim that the
+  flat mapping removes the corner-turn inverters.
+- The surviving lane mutant (bit 28 of a carry of the third accumulate),
+  which is in logic that was not changed.
+
+3. Status
 =========
 
 Every finding's covering test or run was made on the frozen RTL, whose

@@ -20,17 +20,17 @@ MUTANTS = {
          "                .en      (word_enable[h][w]),\n"
          "                .rst     (rst && !(h == 1 && w == 2)),\n"),
     ]),
-    "21": ("mud_despread", [
+    "24": ("mud_despread", [
         ("            valid_e      <= 1'b0;\n",
          "            valid_e      <= valid_d;\n"),
     ]),
-    "96": ("mud_despread", [
+    "95": ("mud_despread", [
         ("        if (rst) begin\n"
          "            align <= 9'd0;\n",
          "        if (rst) begin\n"
          "            align <= 9'd2;\n"),
     ]),
-    "105": ("mud_cdc", [
+    "104": ("mud_cdc", [
         ("assign status_apb_rst  = test_mode ? !rst_n   : !core_reset_apb_n;",
          "assign status_apb_rst  = test_mode ? 1'b0     : !core_reset_apb_n;"),
     ]),

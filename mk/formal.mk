@@ -8,22 +8,22 @@ SBY        ?= sby
 PYTHON     ?= python3
 FORMAL_RUN := cd formal && $(SBY) -f
 
-FORMAL_CHANGES := 12 21 96 105 corner-turn-control despread-control cdc-control
+FORMAL_CHANGES := 12 24 95 104 corner-turn-control despread-control cdc-control
 
-.PHONY: formal formal-sources formal-controls formal-12 formal-21 formal-96 formal-105
+.PHONY: formal formal-sources formal-controls formal-12 formal-24 formal-95 formal-104
 
 # make -k formal runs every proof even when one does not finish
-formal: formal-105 formal-21 formal-96 formal-12
+formal: formal-104 formal-24 formal-95 formal-12
 
-formal-105: formal-controls
+formal-104: formal-controls
 	$(FORMAL_RUN) -d ../$(FORMAL)/cdc_mutant cdc.sby mutant
 	$(FORMAL_RUN) -d ../$(FORMAL)/cdc_cover cdc.sby cover
 
-formal-21: formal-controls
-	$(FORMAL_RUN) -d ../$(FORMAL)/despread_m21 despread.sby m21
+formal-24: formal-controls
+	$(FORMAL_RUN) -d ../$(FORMAL)/despread_m24 despread.sby m24
 
-formal-96: formal-controls
-	$(FORMAL_RUN) -d ../$(FORMAL)/despread_m96 despread.sby m96
+formal-95: formal-controls
+	$(FORMAL_RUN) -d ../$(FORMAL)/despread_m95 despread.sby m95
 
 formal-12: formal-controls
 	$(FORMAL_RUN) -d ../$(FORMAL)/corner_turn_mutant corner_turn.sby mutant

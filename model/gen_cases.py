@@ -614,6 +614,44 @@ def case_presence():
     ]
 
 
+def case_penalty():
+    settings = dict(count=8, first=50, window=3, snr_db=30.0, own_power_db=-3.0, coupling=0.05)
+    base = realistic(1100, expect=[1, 3], sf=6, own_hyp=0, tag=0,
+                     users=[user(1, coverage=1.0), user(3, power_db=-1.0, coverage=1.0)], **settings)
+    prbs = [prb for candidate in mm.run_subframe(base).prb_results for prb in candidate]
+
+    def outcome(prb, penalty):
+        totals = [int(mm.usat(prb.sums[m] + (m + 1) * penalty, 32)) for m in range(3)]
+        mod = int(np.argmin(totals))
+        return mod, int(mm.usat(totals[mod] >> 4, 16))
+
+    # nv puts Gsum nv 355 + 2^27 within 2^16 of a multiple of 2^28 in one PRB,
+    # so an error of 2^16 in one Booth row of the product moves the penalty by
+    # one. Only values where that step also changes the decision are kept.
+    def at_edge(nv, side):
+        for prb in prbs:
+            product = prb.gsum * nv * mm.PENALTY_SCALE + (1 << 27)
+            remainder = product % (1 << 28)
+            near = remainder >= (1 << 28) - (1 << 16) if side > 0 else remainder < (1 << 16)
+            if near and outcome(prb, product >> 28) != outcome(prb, (product >> 28) + side):
+                return True
+        return False
+
+    # first three values of nv on either side of a rounding edge
+    subframes = []
+    for side, note in ((+1, "just below"), (-1, "at or just above")):
+        values = [nv for nv in range(1, 1 << 16) if at_edge(nv, side)][:3]
+        if len(values) < 3:
+            raise RuntimeError(f"penalty edge {note} reached for nv {values} only")
+        for nv in values:
+            subframe = copy.deepcopy(base)
+            subframe.descriptor.nv = nv
+            subframe.descriptor.tag = len(subframes)
+            subframe.truth = {"note": f"nv {nv} puts Gsum nv 355 + 2^27 {note} a multiple of 2^28 in one PRB"}
+            subframes.append(subframe)
+    return subframes
+
+
 CASE_LIST = (
     ("workload", case_workload),
     ("cands", case_cands),
@@ -625,6 +663,7 @@ CASE_LIST = (
     ("extremes", case_extremes),
     ("limits", case_limits),
     ("presence", case_presence),
+    ("penalty", case_penalty),
 )
 
 # -----------------------------------------------------------------------------
