@@ -82,28 +82,30 @@ chains by location after global placement.
 ---------
 
 Each unit is one module in one file under ``rtl/``. The units are listed in
-the following table with their planned share of the cells for two lanes.
+the following table with their planned size, the module-by-module count of
+synthesis of release 1.1 with one lane (run ``area_r2``).
 
 ===================  ===========================================================  ======
 unit                 function                                                     cells
 ===================  ===========================================================  ======
 mud                  top level, wiring only, parameter ``LANES``                  0
-mud_seq              subframe sequencer, pass control, ``re_pass``, status        800
-mud_desc             descriptor and configuration working copy, legality check    300
-mud_re_ingress       RE input register at the pins, beat counters, ``re_ready``   500
-mud_gold             Gold sequence generator, jump by constant matrices (two)     1,500
-mud_despread         pilot removal and cover for four hypotheses, pilot SRAM      5,000
+mud_seq              subframe sequencer, pass control, ``re_pass``, status        100
+mud_desc             descriptor and configuration working copy, legality check    500
+mud_re_ingress       RE input register at the pins, beat counters, ``re_ready``   1,200
+mud_gold             Gold sequence generator, jump by constant matrices (one,     1,400
+                     shared by both identities)
+mud_despread         pilot removal and cover for four hypotheses, pilot SRAM      16,200
                      read-modify-write, word energies, pilot SRAM port mux
-mud_detect           energy test against ``T * 2N``, candidate selection          400
-mud_lsfit            windowed fit, estimate SRAM writes and read arbitration,     3,000
+mud_detect           energy test against ``T * 2N``, candidate selection          1,300
+mud_lsfit            windowed fit, estimate SRAM writes and read arbitration,     7,900
                      estimate stream
-mud_corner_turn      four antenna beats to eight RE vectors, double buffered,     2,500
+mud_corner_turn      four antenna beats to eight RE vectors, double buffered,     5,600
                      estimate words for the block
-mud_lane             estimate interpolation and rounding, projection, estimate    15,000
-                     energy, slicers, metrics, saturating accumulation            each
-mud_decide           lane combine, penalty, decision, first-pass results,         1,500
+mud_lane             estimate interpolation and rounding, projection, estimate    27,300
+                     energy, slicers, metrics, saturating accumulation
+mud_decide           lane combine, penalty, decision, first-pass results,         9,300
                      decision queue and stream
-mud_apb_regs         APB3 register file                                           700
+mud_apb_regs         APB3 register file                                           1,100
 mud_cdc              configuration and status handshakes                          500
 mud_sram_256x128     SRAM wrapper with clock gate (six)                           ..
 mud_clock_gate       ICG wrapper, open in reset                                   ..
@@ -290,8 +292,10 @@ takes about 36,100 cycles, within the one-lane ceiling of 36,500 that the
 requirements' doubled data pass allows. The testbench measures 19,317 cycles
 with two lanes and 36,119 with one. The design is built with one lane
 (``LANES = 1``), because trial synthesis gave 92,000 cells with one lane and
-129,700 with two, against a first plan of 48,000. The planned size is now
-about 82,000 cells with one lane (81,727 with the flat mapping).
+129,700 with two, against a first plan of 48,000. Release 1.0 took 81,733
+cells in the flat netlist. The planned size of release 1.1 is about 66,000
+cells with one lane (66,329 in the flat netlist of run ``area_r2``), after
+the area recovery of ``runs/area.rst``.
 
 4. Memories
 ===========
@@ -315,34 +319,36 @@ first-pass results, 2:1 for the lanes).
 The outline is a rectangle whose width, along the south edge, is 1.6 times
 its height, sized so that the final layout reads 46% utilization.
 Utilization counts every placed cell except fill and decap, taps and buffers
-included, together with the macros, over the core area. The outline was
-fixed at RTL freeze from the first routed area, as the following table
+included, together with the macros, over the core area. Release 1.1 sized
+it again from the placed area of the recovered RTL, as the following table
 shows.
 
 =====================================================  ============
 item                                                   value
 =====================================================  ============
 six SRAMs (16.72 um by 84 um each)                     8,427 um2
-standard cells after global route (run cts_route)      12,900 um2
-routed area, cells and macros                          21,327 um2
-core at 46%                                            46,363 um2
-core, rounded to whole 1.08 um steps                   273.24 um by 170.64 um
-core area                                              46,626 um2
-die (1.08 um margin on each side)                      275.40 um by 172.80 um
+standard cells after placement (run ``area_place``)    9,984 um2
+growth from placement to sign-off (release 1.0)        493 um2
+routed area, cells and macros                          18,904 um2
+core at 46%                                            41,096 um2
+core, rounded to whole 1.08 um steps                   257.04 um by 160.92 um
+core area                                              41,363 um2
+die (1.08 um margin on each side)                      259.20 um by 163.08 um
+die area                                               42,270 um2
 =====================================================  ============
 
 The 1.08 um step is a whole number of sites, rows and M1 tracks. The core
-is 1.601 times as wide as it is high, and the die 1.594 times. The planning
-core of 250 um by 155 um, used up to the first routed pass, read 52.9% at
-placement.
+is 1.597 times as wide as it is high, and the die 1.589 times. Release 1.0
+used a core of 273.24 um by 170.64 um (die 47,589 um2), sized at its RTL
+freeze from its first routed area, on which its final layout read 43.08%.
 
 5.2 Regions
 -----------
 
 The floorplan follows the data flow, as the following table shows, with x
-from the west edge of the planning core. On the frozen core the estimate
-SRAMs keep to the east edge (x 223 to 273) and the other regions keep their
-order.
+from the west edge of the planning core. On the core of release 1.1 the
+estimate SRAMs keep to the east edge (x 207 to 257) and the other regions
+keep their order.
 
 =================  ===================  ==================================================
 region             place                contents

@@ -10,27 +10,28 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 
-# Each change is a module and its edits, as (text in rtl/, replacement). The
-# numbers are those of the sign-off mutants check, and each control changes an
+# Each change is a module and its edits, as (text in rtl/, replacement). Each
+# mutant is named by what it changes, since the sign-off mutants check numbers
+# its draw anew whenever the RTL text moves, and each control changes an
 # output, so that its proof must fail.
 MUTANTS = {
-    "12": ("mud_corner_turn", [
+    "corner-turn-gate": ("mud_corner_turn", [
         ("                .en      (word_enable[h][w]),\n"
          "                .rst     (rst),\n",
          "                .en      (word_enable[h][w]),\n"
          "                .rst     (rst && !(h == 1 && w == 2)),\n"),
     ]),
-    "24": ("mud_despread", [
+    "despread-valid": ("mud_despread", [
         ("            valid_e      <= 1'b0;\n",
          "            valid_e      <= valid_d;\n"),
     ]),
-    "95": ("mud_despread", [
+    "despread-align": ("mud_despread", [
         ("        if (rst) begin\n"
          "            align <= 9'd0;\n",
          "        if (rst) begin\n"
          "            align <= 9'd2;\n"),
     ]),
-    "104": ("mud_cdc", [
+    "cdc-reset": ("mud_cdc", [
         ("assign status_apb_rst  = test_mode ? !rst_n   : !core_reset_apb_n;",
          "assign status_apb_rst  = test_mode ? 1'b0     : !core_reset_apb_n;"),
     ]),

@@ -8,24 +8,24 @@ SBY        ?= sby
 PYTHON     ?= python3
 FORMAL_RUN := cd formal && $(SBY) -f
 
-FORMAL_CHANGES := 12 24 95 104 corner-turn-control despread-control cdc-control
+FORMAL_CHANGES := corner-turn-gate despread-valid despread-align cdc-reset corner-turn-control despread-control cdc-control
 
-.PHONY: formal formal-sources formal-controls formal-12 formal-24 formal-95 formal-104
+.PHONY: formal formal-sources formal-controls formal-corner-turn-gate formal-despread-valid formal-despread-align formal-cdc-reset
 
 # make -k formal runs every proof even when one does not finish
-formal: formal-104 formal-24 formal-95 formal-12
+formal: formal-cdc-reset formal-despread-valid formal-despread-align formal-corner-turn-gate
 
-formal-104: formal-controls
+formal-cdc-reset: formal-controls
 	$(FORMAL_RUN) -d ../$(FORMAL)/cdc_mutant cdc.sby mutant
 	$(FORMAL_RUN) -d ../$(FORMAL)/cdc_cover cdc.sby cover
 
-formal-24: formal-controls
-	$(FORMAL_RUN) -d ../$(FORMAL)/despread_m24 despread.sby m24
+formal-despread-valid: formal-controls
+	$(FORMAL_RUN) -d ../$(FORMAL)/despread_valid despread.sby valid
 
-formal-95: formal-controls
-	$(FORMAL_RUN) -d ../$(FORMAL)/despread_m95 despread.sby m95
+formal-despread-align: formal-controls
+	$(FORMAL_RUN) -d ../$(FORMAL)/despread_align despread.sby align
 
-formal-12: formal-controls
+formal-corner-turn-gate: formal-controls
 	$(FORMAL_RUN) -d ../$(FORMAL)/corner_turn_mutant corner_turn.sby mutant
 
 # Each harness must fail on a change that reaches an output
@@ -36,6 +36,5 @@ formal-controls: formal-sources
 
 formal-sources:
 	@for change in $(FORMAL_CHANGES); do \
-	    folder=$$change; case $$change in [0-9]*) folder=m$$change ;; esac; \
-	    $(PYTHON) formal/mutate.py $$change $(FORMAL)/$$folder > /dev/null || exit 1; \
+	    $(PYTHON) formal/mutate.py $$change $(FORMAL)/$$change > /dev/null || exit 1; \
 	done

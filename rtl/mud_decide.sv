@@ -150,8 +150,9 @@ module mud_decide #(
     // Penalty
     // -------------------------------------------------------------------------
 
-    // K = nv 355 is fixed for the subframe, so its radix-4 digits are
-    // registered one edge after K. The 13 digit rows of Gsum K are reduced to
+    // K = nv 355 is fixed for the subframe. It is formed by shift and add in
+    // the nine cycles after the start of the subframe, and its radix-4 digits
+    // are registered one edge after it. The 13 digit rows of Gsum K are reduced to
     // a carry-save pair in the first stage, and the pair and the rounding bit
     // are added in the second. Gsum K + 2^27 is below 2^53.
     localparam int DIGITS = 13;
@@ -174,6 +175,7 @@ module mud_decide #(
     localparam logic [WIDTH-1:0] OFFSET = row_offsets();
 
     logic [24:0]                            noise_scale;
+    logic [3:0]                             scale_step;
     logic [DIGITS-1:0]                      digit_one;
     logic [DIGITS-1:0]                      digit_two;
     logic [DIGITS-1:0]                      digit_neg;
@@ -218,8 +220,26 @@ module mud_decide #(
         end
     end
 
+    // K, most significant bit of 355 first. wk_nv is frozen from the
+    // descriptor's acceptance, and the first penalty comes after the pilot pass.
+    localparam logic [8:0] SCALE = 9'd355;
+
     always_ff @(posedge clk) begin
-        noise_scale <= 25'(wk_nv) * 25'd355;
+        if (rst) begin
+            scale_step <= 4'd0;
+        end else if (subframe_start) begin
+            scale_step <= 4'd9;
+        end else if (scale_step != 4'd0) begin
+            scale_step <= scale_step - 4'd1;
+        end
+        if (subframe_start) begin
+            noise_scale <= 25'd0;
+        end else if (scale_step != 4'd0) begin
+            noise_scale <= {noise_scale[23:0], 1'b0} + (SCALE[scale_step - 4'd1] ? 25'(wk_nv) : 25'd0);
+        end
+    end
+
+    always_ff @(posedge clk) begin
         for (int i = 0; i < DIGITS; i++) begin
             logic [27:0] bits;
             logic [2:0]  triple;
@@ -475,6 +495,7 @@ module mud_decide #(
         end
         if (!rst && valid_1) begin
             assert (energy_next <= ENERGY_LIMIT);
+            assert (noise_scale == 25'(wk_nv) * 25'd355);
         end
     end
 

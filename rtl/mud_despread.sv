@@ -108,9 +108,8 @@ module mud_despread (
     logic       slot;
     logic       second;
     logic [1:0] phase;
-    logic [5:0] pair;
 
-    // phase is the group index modulo 3 and pair the PRB pair of the group
+    // phase is the group index modulo 3
     assign pilot_beat  = beat_valid && beat_pass == 2'd1;
     assign group_end   = pilot_beat && beat_antenna == 2'd3;
     assign symbol_end  = group_end && beat_group == last_group;
@@ -121,14 +120,8 @@ module mud_despread (
     always_ff @(posedge clk) begin
         if (rst || start_d || symbol_end) begin
             phase <= 2'd0;
-            pair  <= 6'd0;
         end else if (group_end) begin
-            if (phase == 2'd2) begin
-                phase <= 2'd0;
-                pair  <= pair + 6'd1;
-            end else begin
-                phase <= phase + 2'd1;
-            end
+            phase <= phase == 2'd2 ? 2'd0 : phase + 2'd1;
         end
     end
 
@@ -191,10 +184,22 @@ module mud_despread (
         end
     end
 
+    // The generators have their own gate, so that they need no hold
+    // multiplexer. It opens only for a load or a jump.
+    logic gold_clock;
+
+    mud_clock_gate u_gold_gate (
+        .clk     (clk),
+        .en      (active && (start_d || step32 || step4 || step2)),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .gclk    (gold_clock)
+    );
+
     mud_gold u_gold (
         .clk    (clk),
         .rst    (rst),
-        .gclk   (gclk),
+        .gclk   (gold_clock),
         .sf     (wk_sf),
         .nid0   (wk_nid0),
         .nid1   (wk_nid1),
@@ -258,15 +263,14 @@ module mud_despread (
     logic       valid_c;
     logic       valid_d;
     logic       valid_e;
-    logic       done_a;
-    logic       done_b;
+    logic       end_a;
+    logic       end_b;
     logic       done_c;
     logic       done_d;
     logic       done_e;
     logic [1:0] phase_a;
     logic [1:0] phase_b;
     logic [1:0] phase_c;
-    logic [5:0] pair_a;
     logic [5:0] pair_b;
     logic [1:0] antenna_a;
     logic [1:0] antenna_b;
@@ -285,8 +289,8 @@ module mud_despread (
             valid_c      <= 1'b0;
             valid_d      <= 1'b0;
             valid_e      <= 1'b0;
-            done_a       <= 1'b0;
-            done_b       <= 1'b0;
+            end_a        <= 1'b0;
+            end_b        <= 1'b0;
             done_c       <= 1'b0;
             done_d       <= 1'b0;
             done_e       <= 1'b0;
@@ -297,9 +301,9 @@ module mud_despread (
             valid_c      <= valid_b;
             valid_d      <= valid_c && second_c && phase_c != 2'd0;
             valid_e      <= valid_d;
-            done_a       <= symbol_end && last_symbol;
-            done_b       <= done_a;
-            done_c       <= done_b;
+            end_a        <= symbol_end;
+            end_b        <= end_a;
+            done_c       <= end_b && slot_b && second_b;
             done_d       <= done_c;
             done_e       <= done_d;
             energy_valid <= done_e;
@@ -308,19 +312,27 @@ module mud_despread (
 
     always_ff @(posedge clk) begin
         phase_a   <= phase;
-        pair_a    <= pair;
         antenna_a <= beat_antenna;
         slot_a    <= slot;
         second_a  <= second;
         half_a    <= beat_half;
         phase_b   <= phase_a;
-        pair_b    <= pair_a;
         antenna_b <= antenna_a;
         slot_b    <= slot_a;
         second_b  <= second_a;
         half_b    <= half_a;
         phase_c   <= phase_b;
         second_c  <= second_b;
+    end
+
+    // The PRB pair is counted two cycles behind the beat, where the
+    // write-back uses it
+    always_ff @(posedge clk) begin
+        if (rst || start_d || end_b) begin
+            pair_b <= 6'd0;
+        end else if (valid_b && antenna_b == 2'd3 && phase_b == 2'd2) begin
+            pair_b <= pair_b + 6'd1;
+        end
     end
 
     // -------------------------------------------------------------------------
@@ -331,9 +343,10 @@ module mud_despread (
     // since the cover alternates along the pilots of a symbol. The middle
     // group splits its pilots between two PRBs, so each stays alone. Each
     // value is kept as a magnitude part and a sign, indexed
-    // [generator][I = 1, Q = 0].
-    logic [1:0][1:0][14:0] sum_b;
-    logic [1:0][1:0][14:0] difference_b;
+    // [generator][I = 1, Q = 0]. P and D stay within [-4096, 4095], so a
+    // sum or difference of two of them fits in 14 bits.
+    logic [1:0][1:0][13:0] sum_b;
+    logic [1:0][1:0][13:0] difference_b;
     logic [1:0][1:0][13:0] alone_b;
     logic [1:0][1:0]       sign_a_b;
     logic [1:0][1:0]       sign_b_b;
@@ -356,11 +369,15 @@ module mud_despread (
                 sign_b = c[0] ? gold_a[g][2] : !gold_a[g][3];
                 total  = 15'($signed(part_a)) + (split ? 15'd0 : 15'($signed(part_b)));
                 delta  = 15'($signed(part_a)) - (split ? 15'd0 : 15'($signed(part_b)));
-                sum_b[g][c]        <= sign_a == sign_b ? total : delta;
-                difference_b[g][c] <= sign_a == sign_b ? delta : total;
+                sum_b[g][c]        <= 14'(sign_a == sign_b ? total : delta);
+                difference_b[g][c] <= 14'(sign_a == sign_b ? delta : total);
                 alone_b[g][c]      <= part_b;
                 sign_a_b[g][c]     <= sign_a;
                 sign_b_b[g][c]     <= sign_b;
+
+                if (!rst && valid_a) begin
+                    assert (total[14] == total[13] && delta[14] == delta[13]);
+                end
             end
         end
     end
@@ -396,7 +413,7 @@ module mud_despread (
     // Adds or subtracts with one adder, the subtraction by an inverted term
     // and a carry into an extra low bit, which is then dropped
     // verilator lint_off UNUSEDSIGNAL
-    function automatic logic [15:0] accumulate(input logic [15:0] base, input logic [14:0] term, input logic negate);
+    function automatic logic [15:0] accumulate(input logic [15:0] base, input logic [13:0] term, input logic negate);
         logic [16:0] total;
         total = {base, 1'b1} + {16'($signed(term)) ^ {16{negate}}, negate};
         return total[16:1];
@@ -406,14 +423,14 @@ module mud_despread (
     always_comb begin
         for (int h = 0; h < 4; h++) begin
             for (int c = 0; c < 2; c++) begin
-                logic [14:0] even_term;
-                logic [14:0] odd_term;
+                logic [13:0] even_term;
+                logic [13:0] odd_term;
                 logic        even_negate;
                 logic        odd_negate;
                 even_term   = h[0] ? difference_b[h >> 1][c] : sum_b[h >> 1][c];
                 even_negate = sign_a_b[h >> 1][c] ^ (h[0] && cover_a);
                 if (phase_b == 2'd1) begin
-                    odd_term   = 15'($signed(alone_b[h >> 1][c]));
+                    odd_term   = alone_b[h >> 1][c];
                     odd_negate = sign_b_b[h >> 1][c] ^ (h[0] && !cover_a);
                 end else begin
                     odd_term   = even_term;
@@ -535,6 +552,7 @@ module mud_despread (
     // finished a PRB of the second symbol of a slot. The slot is registered
     // as its sign and the one's complement m of a negative value, whose
     // square is m^2 + 2m + 1. Each cross product of m appears once, doubled.
+    // Bit 1 of a square is always zero and is not registered.
     function automatic logic [22:0] square(input logic [11:0] folded);
         logic [22:0] total;
         total = folded[11] ? 23'({folded[10:0], 1'b1}) : 23'd0;
@@ -557,8 +575,15 @@ module mud_despread (
                 scaled       = phase_c == 2'd1 ? even_bank[h][3][c][15:4] : odd_bank[h][3][c][15:4];
                 newest[h][c] <= {scaled[11], scaled[10:0] ^ {11{scaled[11]}}};
             end
-            slot_energy[h][1] <= 22'(square(newest[h][1]));
-            slot_energy[h][0] <= 22'(square(newest[h][0]));
+            for (int c = 0; c < 2; c++) begin
+                logic [21:0] full;
+                full              = 22'(square(newest[h][c]));
+                slot_energy[h][c] <= {full[21:2], 1'b0, full[0]};
+
+                if (!rst) begin
+                    assert (!full[1]);
+                end
+            end
         end
     end
 

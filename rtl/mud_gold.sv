@@ -110,7 +110,8 @@ module mud_gold (
     // Registers
     // -------------------------------------------------------------------------
 
-    // x1 does not depend on the identity, so both sequences share it
+    // x1 does not depend on the identity, so both sequences share it. gclk
+    // runs only in a cycle of load or of a jump, so the last branch is step2.
     logic [30:0] x1;
     logic [30:0] x2_0;
     logic [30:0] x2_1;
@@ -128,7 +129,7 @@ module mud_gold (
             x1   <= apply(X1_STEP4, x1);
             x2_0 <= apply(X2_STEP4, x2_0);
             x2_1 <= apply(X2_STEP4, x2_1);
-        end else if (step2) begin
+        end else begin
             x1   <= apply(X1_STEP2, x1);
             x2_0 <= apply(X2_STEP2, x2_0);
             x2_1 <= apply(X2_STEP2, x2_1);
@@ -146,6 +147,12 @@ module mud_gold (
         if (!rst && load) begin
             assert (product0 == (14'(sf) + 14'd1) * 14'({nid0, 1'b1}));
             assert (product1 == (14'(sf) + 14'd1) * 14'({nid1, 1'b1}));
+        end
+    end
+
+    always_ff @(posedge gclk) begin
+        if (!rst) begin
+            assert (load || step32 || step4 || step2);
         end
     end
 

@@ -210,6 +210,7 @@ module mud_lsfit (
     logic [7:0][18:0] sum;
     logic [7:0][19:0] moment;
     logic             sums_clock;
+    logic             moment_clock;
 
     always_ff @(posedge clk) begin
         pilot_word <= pilot_rdata[128 * fit_hyp_q +: 128];
@@ -223,14 +224,25 @@ module mud_lsfit (
         .gclk    (sums_clock)
     );
 
+    // The moments change only on the first and point reads, so they take a
+    // gate of their own and carry no hold multiplexer
+    mud_clock_gate u_moment_gate (
+        .clk     (clk),
+        .en      (tag_first[1] | tag_point[1]),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .gclk    (moment_clock)
+    );
+
     always_ff @(posedge sums_clock) begin
         for (int l = 0; l < 8; l++) begin
             sum[l] <= (tag_first[1] ? 19'd0 : sum[l]) + 19'($signed(pilot_word[16 * l +: 16]));
-            if (tag_first[1]) begin
-                moment[l] <= 20'd0;
-            end else if (tag_point[1]) begin
-                moment[l] <= moment[l] + 20'($signed(sum[l]));
-            end
+        end
+    end
+
+    always_ff @(posedge moment_clock) begin
+        for (int l = 0; l < 8; l++) begin
+            moment[l] <= tag_first[1] ? 20'd0 : moment[l] + 20'($signed(sum[l]));
         end
     end
 
@@ -450,13 +462,35 @@ module mud_lsfit (
     // The next PRB's lanes start only when both words of the last have left
     assign words_free = !full_a && !full_b && valid_post == 4'd0;
 
+    // Word registers
+    logic word_a_clock;
+    logic word_b_clock;
+
+    mud_clock_gate u_word_a_gate (
+        .clk     (clk),
+        .en      (valid_post[3] & !b_post[3]),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .gclk    (word_a_clock)
+    );
+
+    mud_clock_gate u_word_b_gate (
+        .clk     (clk),
+        .en      (valid_post[3] & b_post[3]),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .gclk    (word_b_clock)
+    );
+
+    always_ff @(posedge word_a_clock) begin
+        word_a <= {result, word_a[127:16]};
+    end
+
+    always_ff @(posedge word_b_clock) begin
+        word_b_data <= {result, word_b_data[127:16]};
+    end
+
     always_ff @(posedge clk) begin
-        if (valid_post[3] && !b_post[3]) begin
-            word_a <= {result, word_a[127:16]};
-        end
-        if (valid_post[3] && b_post[3]) begin
-            word_b_data <= {result, word_b_data[127:16]};
-        end
         if (state == SETTLE && settle == 2'd0 && words_free) begin
             word_prb       <= prb;
             word_candidate <= candidate;
@@ -525,12 +559,21 @@ module mud_lsfit (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (hand_a || hand_b) begin
-            est_data  <= hand_a ? word_a : word_b_data;
-            est_hyp   <= word_hyp;
-            out_final <= hand_b && word_last && (word_candidate || ncand == 2'd1);
-        end
+    // Stream register
+    logic stream_clock;
+
+    mud_clock_gate u_stream_gate (
+        .clk     (clk),
+        .en      (hand_a | hand_b),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .gclk    (stream_clock)
+    );
+
+    always_ff @(posedge stream_clock) begin
+        est_data  <= hand_a ? word_a : word_b_data;
+        est_hyp   <= word_hyp;
+        out_final <= hand_b && word_last && (word_candidate || ncand == 2'd1);
     end
 
     // The estimate SRAMs sit far from the fit, so the write is registered
