@@ -8,32 +8,85 @@ estimate per PRB, streams the estimates out, and decides per PRB whether
 each candidate is present and which modulation it uses. It holds six
 256x128 SRAMs and an APB3 register port on its own clock.
 
-![Routed layout of mud, third clean rebuild of the frozen RTL, signed off](runs/closure3.png)
+![Routed layout of mud, release 1.0 (run closure3), signed off](runs/closure3.png)
 
 The specification is in `doc/`: the design (`spec.rst`), the ports,
 protocols and registers (`interface.rst`), the bit-exact algorithm
 (`algorithm.rst`) and the review table (`design_review.rst`).
 
+## Releases
+
+| release | commit | state | record |
+|---|---|---|---|
+| 1.0 | 5737880 | signed off, `SIGNOFF PASS` with and without the release bars | `runs/release.rst`, `runs/closure3.rst` |
+| 1.1 | not yet | area recovery at unchanged function and timing, in progress | `runs/area.rst`, `runs/closure4.rst` |
+
+Release 1.0 rebuilds from its own commit: `git checkout 5737880`, an empty
+`build/` folder, then `make signoff SIGNOFF_FLAGS=--record` (about four
+hours on 8 threads), which gives the figures of run `closure3` below.
+
 ## Outline and RTL freeze
 
-The outline is fixed at a core of 273.24 um by 170.64 um (46,626 um2, 1.601:1)
-inside a die of 275.40 um by 172.80 um (47,589 um2), sized from the first
-routed area (`doc/spec.rst`, section 5.1). RTL freeze starts at commit
-c3217ed. Later RTL changes need a reason from a report, a review or a failing
-test, recorded in `runs/`.
+Release 1.0 froze its RTL at commit c3217ed and its outline at a core of
+273.24 um by 170.64 um inside a die of 275.40 um by 172.80 um (47,589 um2).
+Release 1.1 changes the RTL of six units for area, each change with its
+reason, cells before and after, and range proof in `runs/area.rst`, and
+re-sizes the outline for the recovered area to a core of 257.04 um by
+160.92 um (41,363 um2, 1.597:1) inside a die of 259.20 um by 163.08 um
+(42,270 um2), the project's own target (`doc/spec.rst`, section 5.1). The
+locked die area goal of 47,600 um2 stays. The new RTL freeze waits for the
+area target.
 
 ## Status
 
-The design is signed off. The third clean rebuild of the frozen RTL
-(c3217ed) gave `SIGNOFF PASS mud: 28 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults, record`, and every own check passed (record
-`runs/closure3.rst`, figures in `runs/signoff.csv`). It was built from a
-fresh clone at commit 8ab09c6 with an empty build folder, restarted by
-content at the new resize stage of commit a05b24a, and signed off at commit
-5737880, which only empties `signoff/pending`. The three steps of `make
-signoff` (own checks, the sign-off run with `--record`, the views) ran as
-separate commands side by side on that database. Figures below come from
-that run, `closure3`.
+Release 1.0 (commit 5737880) is the released and signed-off design. Its
+figures are in the first table below, from run `closure3`.
+
+Release 1.1 is not signed off. Figures of its work come from these runs:
+`area_place` (commit 858469b's logic with an earlier lane assertion, to
+placement), `closure4` (commit 995cfe4, a fresh clone with an empty build
+folder, `make final`) and `area_r2` (commit bf84acd, to placement). What
+is closed for release 1.1:
+- Diagnosis of where the area goes, by unit and function (`runs/area.rst`,
+  sections 1 and 2), and the synthesis mapping trials, judged at placement
+  (section 3): none beat the release script on timing.
+- Two rounds of RTL recovery (sections 4 to 9): the flat netlist falls
+  from 10,092 to 8,435 um2 of standard cells (-16.4%, run `area_r2`) and
+  from 81,733 to 66,329 cells, with every case bit-exact, 36,119 cycles per
+  subframe and the 16-cycle decision latency.
+- Range cases for every narrowed width (`make range-cases`, run by CI), a
+  case that catches the penalty rounding mutant, and the mutant proofs
+  named by their change (`formal/README.rst`).
+- An independent review of the changes (findings A1 to A12 in
+  `doc/design_review.rst`).
+- The outline and the unit sizes in `doc/spec.rst`.
+- Global route takes M7 at its extracted capacitance
+  (`runs/grt_calibration.rst`), and the views' parent check times the FF
+  model in a session of its own (`runs/views_ff.rst`).
+
+Open for release 1.1:
+- The area target of 9,770 um2 of standard cells at sign-off. Run
+  `closure4` read 10,257 um2 with taps after global route (11,659 in
+  release 1.0), so about 10,100 um2 without taps is expected at its end,
+  12% below release 1.0, and the second round took 97 um2 more at
+  placement (run `area_r2`). Both rounds count as attempts toward the
+  target; a third is still to be made.
+- Setup: run `closure4` ended its global route stage at -31.0 ps on nine
+  lane metric endpoints (finding A1 of the design review). The lane's
+  stages read about 120 ps less slack at synthesis than in release 1.0
+  (OpenSTA on the flat netlists, ideal clocks), which the repair after
+  placement has to recover.
+- The lane's second round (`runs/area.rst`, section 9.3) is held back,
+  because its mutant draw fails the bench at 25 of 30.
+- The LEF and Liberty views are not committed yet, so there is no
+  `[[rebuilt]]` entry.
+- The release run: one `make signoff SIGNOFF_FLAGS=--record` from a fresh
+  clone and a `--release` run.
+
+`signoff/pending` is empty; it names no release 1.1 item, because no
+sign-off run has been made on the release 1.1 RTL yet.
+
+### Release 1.0, run `closure3`
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -57,8 +110,8 @@ that run, `closure3`.
 | IR drop, power, DRC, LVS | sign-off limits | IR drop 0.60% on each rail at 37.28 mW (TT, estimates: the SRAMs' power is their Liberty figure); grid, DRC (0 violations in the 101 windows checked) and LVS pass | `closure3` |
 | routing | no open, short or rule violation | 0 opens, 0 shorts, 0 rule violations | `closure3` |
 
-Closed: the specification, the reference model with its cases, the RTL of
-every unit (frozen), the testbench (twelve runs, coverage and mutants
+Closed in release 1.0: the specification, the reference model with its
+cases, the RTL of every unit (frozen), the testbench (twelve runs, coverage and mutants
 passing), the constraints of both modes, the flow from RTL to GDS with its
 ECO and resize stages, the own scripts (final layout check, scan flush,
 reset X check, lockstep against the RTL, each with a fault target), the
@@ -66,7 +119,7 @@ outline, the locked goals (one lane, die area), restart of every stage by
 content, sign-off of the third clean rebuild, and the hand-off views with
 their parent check (`runs/views.rst`).
 
-`signoff/pending` is empty. Known limits of this sign-off:
+Known limits of the release 1.0 sign-off:
 - The sign-off DRC ran on 101 of 504 windows, LVS traced metal to the
   cells' pins with no device deck, and the IR drop was fed at the 13 supply
   pin shapes of each rail, as the command does by default.
@@ -81,7 +134,7 @@ their parent check (`runs/views.rst`).
   route (46 minutes for the stage here).
 - Power and IR drop are estimates, since the SRAM models are abstract.
 
-## Release 1.0
+### Release 1.0 verdicts
 
 Release 1.0 is commit 5737880, the sign-off commit of run `closure3`.
 Judged on the same database, the sign-off run (the command of `make
@@ -115,8 +168,9 @@ The test command, which `.ci/run` calls, is:
 
 It runs the model tests, checks that the committed cases match their
 generator, runs `signoff run signoff/mud.toml --only
-lock,design,bench,coverage,mutants`, takes the design through global
-placement and scan stitching, checks the placed layout and power grid, and
+lock,design,bench,coverage,mutants`, runs the range cases (`make
+range-cases`), takes the design through global placement and scan
+stitching, checks the placed layout and power grid, and
 runs `signoff run --early` on the placed database. Other targets:
 
 | target | result |
@@ -128,8 +182,9 @@ runs `signoff run --early` on the placed database. Other targets:
 | `make check-final`, `scan-flush`, `xcheck`, `lockstep` | the own checks of the final layout and netlist; `lockstep` replays a testbench run's inputs into the netlist and compares its outputs with the RTL's |
 | `make check-layout-fault`, `check-final-fault`, `scan-flush-fault`, `xcheck-fault`, `lockstep-fault` | show that each own check fails on a spoiled input |
 | `make views` | the hand-off views of the final layout under `build/mud/views/` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC, timing reports, manifest); also run by `make signoff` |
-| `make views-check`, `views-check-fault` | a parent that holds the macro by its LEF and SS model reads the block's own port slacks; the fault target shows the comparison failing on a changed budget |
-| `make -k formal` | the equivalence proofs of the surviving mutants (`formal/README.rst`); 12, 21 and 96 do not finish |
+| `make views-check`, `views-check-fault` | a parent that holds the macro by its LEF and one corner's model reads the block's own port slacks, at SS and at FF in sessions of their own; the fault target shows each comparison failing on a changed budget |
+| `make -k formal` | the equivalence proofs of the surviving mutants, named by their change (`formal/README.rst`); `corner-turn-gate`, `despread-valid` and `despread-align` do not finish |
+| `make range-cases` | the bench on the cases that drive the narrowed widths and the penalty rounding to their bounds (also run by `make ci`) |
 | `make picture` | the placement picture |
 
 `THREADS` (default 8) sets the tools' thread count and `BUILD` the build
