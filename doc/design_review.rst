@@ -193,7 +193,9 @@ settled the other questions (severity none).
        keep the split squarer and move the final sum into the accumulate
        stage's slack.
      - placement run ``area_place`` (the lane met setup after repair, worst
-       +4.5 ps at ``product``), then the routed run ``closure4``
+       +4.5 ps at ``product``); run ``closure4`` ended global route at
+       -31.0 ps on nine ``metric`` endpoints, and its ECO closed the
+       extracted layout to +3.01 ps. Still open as a margin and area cost
    * - A2
      - ``res_wdata`` is no longer a register of its own. It is now taken
        from ``decision[18:0]``, and ``decision`` also feeds the queue and the
@@ -209,8 +211,10 @@ settled the other questions (severity none).
      - medium
      - Check the path on the placed database. If slack is short, restore
        a 19-bit result register near the pilot port mux.
-     - placement run ``area_place`` (pilot SRAM inputs +219.7 ps at worst),
-       then setup and hold of the routed run ``closure4``
+     - placement run ``area_place`` (pilot SRAM inputs +219.7 ps at worst);
+       run ``closure4``: the four pilot SRAMs meet setup and hold on the
+       flow's final report, at +13.7 ps setup (the clock gate of
+       ``u_pilot_mem_0``) and +52.0 ps hold at worst
    * - A3
      - In the penalty product stage of ``mud_decide``, the arrival at
        synthesis without wires rose from 658.7 ps to 664.7 ps, because the
@@ -220,8 +224,8 @@ settled the other questions (severity none).
      - Confirm on the placed database. If the stage is short, move a
        carry-save level past the ``penalty_pair`` register, which has
        254.8 ps of slack at the sum.
-     - placement run ``area_place`` (``u_decide`` +2.1 ps after repair),
-       then the routed run ``closure4``
+     - placement run ``area_place`` (``u_decide`` +2.1 ps after repair);
+       run ``closure4``: ``u_decide`` +3.8 ps on the final layout
    * - A4
      - The complement storage in ``mud_corner_turn`` inverts each RE twice
        between the RE input register and the lane issue, so the function
@@ -234,7 +238,8 @@ settled the other questions (severity none).
      - Keep the change only if the placed corner-turn paths and the flat
        cell count both confirm it. Otherwise return to plain storage.
      - placement run ``area_place`` (``u_corner_turn`` +2.8 ps after
-       repair), then the equivalence check and timing of ``closure4``
+       repair); run ``closure4``: ``u_corner_turn`` +16.2 ps on the final
+       layout, and the equivalence check of its sign-off run
    * - A5
      - The checks table of the decide area rationale (section 6, Checks)
        lists ``make verify`` with the result ``VERIFY_RESULT``, a

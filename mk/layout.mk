@@ -5,7 +5,7 @@
 
 FINAL ?= $(BUILD)/6_final.odb
 
-.PHONY: check-final check-final-fault
+.PHONY: check-final check-final-fault census
 
 check-final: $(FINAL)
 	$(ODB_PY) scripts/check_layout.py --routed $(FINAL) 2>&1 | grep -v '^\[WARNING ORD-0039\]'
@@ -33,3 +33,8 @@ check-final-fault: $(FINAL)
 	    echo "$$name fault caught:"; grep "^FAIL  $$check " $$spoiled.log; \
 	    rm -f $$spoiled.odb; \
 	done
+
+# Standard-cell area of the final layout by kind of cell, the figure of the
+# area target
+census: $(FINAL)
+	$(ODB_PY) scripts/cell_census.py $(FINAL) 2>&1 | grep -v '^\[WARNING ORD-0039\]' | tee $(BUILD)/6_final_census.txt

@@ -119,6 +119,30 @@ figures on extracted parasitics.
      - 0 (global route)
      - 0
      - 20,086
+   * - ``area_place``
+     - 3_3_place
+     - +2.1
+     - 0
+     - +7.6
+     - not read
+     - not run
+     - 18,411
+   * - ``closure4``
+     - 6_final, GDS, sign-off (FAIL: rtl, record)
+     - +3.0
+     - 0
+     - +3.5
+     - 0 (global route)
+     - 0 (route)
+     - 18,684
+   * - ``area_r2``
+     - 3_3_place
+     - -7.3
+     - -0.014
+     - +8.3
+     - not read
+     - not run
+     - 17,946
 
 2. Records
 ==========
@@ -157,3 +181,10 @@ figures on extracted parasitics.
 - ``release.rst``: release 1.0, the final database of ``closure3`` with the
   verdicts of its sign-off run and of the run with the release bars, and
   the list of views.
+- ``area.rst``: release 1.1's area recovery, with the placement runs
+  ``area_place`` (first round, on the re-sized outline) and ``area_r2``
+  (second round), and the synthesis trials.
+- ``closure4.rst``: the first round's RTL from a fresh clone on the
+  re-sized outline.
+- ``grt_calibration.rst`` and ``views_ff.rst``: the M7 capacitance of the
+  global route estimate, and the FF timing model with its parent check.

@@ -65,26 +65,36 @@ is closed for release 1.1:
   model in a session of its own (`runs/views_ff.rst`).
 
 Open for release 1.1:
-- The area target of 9,770 um2 of standard cells at sign-off. Run
-  `closure4` read 10,257 um2 with taps after global route (11,659 in
-  release 1.0), so about 10,100 um2 without taps is expected at its end,
-  12% below release 1.0, and the second round took 97 um2 more at
-  placement (run `area_r2`). Both rounds count as attempts toward the
-  target; a third is still to be made.
-- Setup: run `closure4` ended its global route stage at -31.0 ps on nine
-  lane metric endpoints (finding A1 of the design review). The lane's
-  stages read about 120 ps less slack at synthesis than in release 1.0
-  (OpenSTA on the flat netlists, ideal clocks), which the repair after
-  placement has to recover.
+- The area target of 9,770 um2 of standard cells at sign-off. The final
+  layout of run `closure4` reads 10,108 um2 without taps, 12.1% below
+  release 1.0's 11,497 and 338 um2 over the target, and the second round
+  took 97 um2 more at placement (run `area_r2`). Both rounds count as
+  attempts toward the target; a third is still to be made.
+- Timing margin: run `closure4` ended global route at -31.0 ps on nine
+  lane metric endpoints (finding A1 of the design review), and its ECO
+  closed the extracted layout to +3.01 ps setup and +3.50 ps hold. The
+  lane's stages read about 120 ps less slack at synthesis than in release
+  1.0, and the extra timing repair and hold buffers cost 135 um2
+  (`runs/closure4.rst`).
+- The floorplan is re-sized but not redesigned: the north band between
+  the SRAM groups is still nearly empty (`runs/closure4.png`).
 - The lane's second round (`runs/area.rst`, section 9.3) is held back,
   because its mutant draw fails the bench at 25 of 30.
+- The rtl check of `closure4`: 213 registers' next states differ through 56
+  registers that synthesis merged or recoded (`lane_penalty` and others),
+  while `make lockstep` passes on the same netlist. Release 1.0's run
+  passed it on its final netlist and failed on its restitched one.
 - The LEF and Liberty views are not committed yet, so there is no
   `[[rebuilt]]` entry.
 - The release run: one `make signoff SIGNOFF_FLAGS=--record` from a fresh
   clone and a `--release` run.
 
-`signoff/pending` is empty; it names no release 1.1 item, because no
-sign-off run has been made on the release 1.1 RTL yet.
+The sign-off run on the final layout of `closure4` (not one `make
+signoff`, and without `--record`) gave `SIGNOFF FAIL mud (not signed off):
+27 passed; failed: rtl, record; not applicable: frozen, antenna, rebuilt,
+levels, faults`, and every own check passed (`runs/closure4.rst`, section
+5). `signoff/pending` lists both failed checks and the area target with
+their figures.
 
 ### Release 1.0, run `closure3`
 
@@ -180,6 +190,7 @@ runs `signoff run --early` on the placed database. Other targets:
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages under `build/mud/`, each restarting from the stage whose inputs changed |
 | `make check-layout`, `check-grid` | floorplan, pin, macro, scan, layer and supply checks of the placed design |
 | `make check-final`, `scan-flush`, `xcheck`, `lockstep` | the own checks of the final layout and netlist; `lockstep` replays a testbench run's inputs into the netlist and compares its outputs with the RTL's |
+| `make census` | the final layout's standard-cell area by kind of cell (logic, flops, tree, hold and repair buffers, taps), the figure of the area target |
 | `make check-layout-fault`, `check-final-fault`, `scan-flush-fault`, `xcheck-fault`, `lockstep-fault` | show that each own check fails on a spoiled input |
 | `make views` | the hand-off views of the final layout under `build/mud/views/` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC, timing reports, manifest); also run by `make signoff` |
 | `make views-check`, `views-check-fault` | a parent that holds the macro by its LEF and one corner's model reads the block's own port slacks, at SS and at FF in sessions of their own; the fault target shows each comparison failing on a changed budget |
