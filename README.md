@@ -57,8 +57,8 @@ is closed for release 1.1:
 - Range cases for every narrowed width (`make range-cases`, run by CI), a
   case that catches the penalty rounding mutant, and the mutant proofs
   named by their change (`formal/README.rst`).
-- An independent review of the changes (findings A1 to A12 in
-  `doc/design_review.rst`).
+- An independent review of the first round's changes (findings A1 to A12
+  in `doc/design_review.rst`).
 - The outline and the unit sizes in `doc/spec.rst`.
 - Global route takes M7 at its extracted capacitance
   (`runs/grt_calibration.rst`), and the views' parent check times the FF
@@ -78,6 +78,8 @@ Open for release 1.1:
   (`runs/closure4.rst`).
 - The floorplan is re-sized but not redesigned: the north band between
   the SRAM groups is still nearly empty (`runs/closure4.png`).
+- The second round's changes (commit bf84acd) have had no independent
+  review yet.
 - The lane's second round (`runs/area.rst`, section 9.3) is held back,
   because its mutant draw fails the bench at 25 of 30.
 - The rtl check of `closure4`: 213 registers' next states differ through 56
