@@ -290,6 +290,7 @@ module mud #(
 
     mud_desc u_desc (
         .clk        (clk),
+        .scan_en    (scan_en),
         .desc_ready (desc_ready),
         .desc_data  (desc_data),
         .cfg_thresh (cfg_thresh),
@@ -594,6 +595,7 @@ module mud #(
     ) u_decide (
         .clk              (clk),
         .rst              (rst),
+        .scan_en          (scan_en),
         .beat_valid       (beat_valid),
         .beat_pass        (beat_pass),
         .beat_symbol      (beat_symbol),

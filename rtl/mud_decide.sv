@@ -8,6 +8,7 @@ module mud_decide #(
 ) (
     input  logic                            clk,
     input  logic                            rst,
+    input  logic                            scan_en,
 
     input  logic                            beat_valid,
     input  logic [1:0]                      beat_pass,
@@ -132,11 +133,28 @@ module mud_decide #(
         presence_next[29] = presence_next[29] | (~first_1 & presence_sum[item_prb[1]][29]);
     end
 
-    always_ff @(posedge clk) begin
-        if (valid_1) begin
-            energy_sum[item_prb[1]]   <= energy_next;
-            presence_sum[item_prb[1]] <= presence_next;
+    // The sums carry no reset, so their gates take no reset either and stay
+    // closed while rst is high, as the hold did
+    for (genvar p = 0; p < 2; p++) begin : g_sum
+        logic        sum_clock;
+        logic [28:0] energy;
+        logic [29:0] presence;
+
+        mud_clock_gate u_sum_gate (
+            .clk     (clk),
+            .en      (valid_1 & (item_prb[1] == 1'(p))),
+            .rst     (1'b0),
+            .scan_en (scan_en),
+            .gclk    (sum_clock)
+        );
+
+        always_ff @(posedge sum_clock) begin
+            energy   <= energy_next;
+            presence <= presence_next;
         end
+
+        assign energy_sum[p]   = energy;
+        assign presence_sum[p] = presence;
     end
 
     // The new Gsum is also kept apart for the penalty, to keep the PRB select
@@ -323,9 +341,25 @@ module mud_decide #(
             read_pending <= {read_pending[1:0], prb_close & (beat_pass == 2'd3)};
         end
         read_prb <= {read_prb[1:0], close_prb};
-        if (read_pending[2]) begin
-            first_result[read_prb[2]] <= pilot_result[free_hyp];
+    end
+
+    for (genvar p = 0; p < 2; p++) begin : g_first_result
+        logic        result_clock;
+        logic [18:0] result;
+
+        mud_clock_gate u_result_gate (
+            .clk     (clk),
+            .en      (read_pending[2] & (read_prb[2] == 1'(p))),
+            .rst     (1'b0),
+            .scan_en (scan_en),
+            .gclk    (result_clock)
+        );
+
+        always_ff @(posedge result_clock) begin
+            result <= pilot_result[free_hyp];
         end
+
+        assign first_result[p] = result;
     end
 
     // -------------------------------------------------------------------------
