@@ -106,8 +106,15 @@ puts "Clock period for mapping: $clock_period ps"
 # Generic synthesis
 # -----------------------------------------------------------------------------
 
+# Registers keep the RTL's names and encoding: merged equal registers and
+# recoded counters left the netlist with registers that had no partner in
+# the RTL, and sign-off's comparison of the two then failed (run closure4)
+yosys proc
+setattr -set keep 1 t:\$dff t:\$adff t:\$dffsr t:\$aldff
+select -assert-none t:\$dlatch t:\$adlatch t:\$dlatchsr
+
 # Coarse and fine synthesis run on each module apart
-synth -top $design_name -noabc -run :fine
+synth -top $design_name -noabc -nofsm -run :fine
 opt -purge
 synth -top $design_name -noabc -run fine:check
 chformal -remove
