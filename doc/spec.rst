@@ -64,12 +64,16 @@ an APB reset returns both copies to the same defaults. The minimum reset
 length of five ``pclk`` periods lets the slower domain see every reset for at
 least two edges, so both halves of a handshake are always reset together.
 
-Clock gates are ICG cells behind ``mud_clock_gate``. The gate is open while
-its domain is in reset, because registers with a synchronous reset behind a
-closed gate would keep their power-up state, and ``scan_en`` opens it for
-shifting. The lanes, the corner-turn and the pilot datapath have gates of
-their own, and each SRAM's clock is gated by its access enable inside
-``mud_sram_256x128``, since the macro's Liberty charges every clock edge.
+Clock gates are ICG cells behind ``mud_clock_gate``. A gate in front of
+registers with a synchronous reset is open while its domain is in reset,
+because such registers behind a closed gate would keep their power-up
+state. A gate in front of registers without a reset stays closed in reset,
+as the hold multiplexer that it replaces did. ``scan_en`` opens every gate
+for shifting. The lane, the corner-turn, the pilot datapath, the fit unit,
+the decision unit's sums and first-pass results and the descriptor's
+working copy have gates of their own, and each SRAM's clock is gated by its
+access enable inside ``mud_sram_256x128``, since the macro's Liberty
+charges every clock edge.
 
 Scan uses 16 chains, 15 on ``clk`` and one on ``pclk``, so that no chain
 crosses a domain. The flow swaps the flops for scan flops and stitches the
@@ -346,20 +350,23 @@ freeze from its first routed area, on which its final layout read 43.08%.
 -----------
 
 The floorplan follows the data flow, as the following table shows, with x
-from the west edge of the planning core. On the core of release 1.1 the
-estimate SRAMs keep to the east edge (x 207 to 257) and the other regions
-keep their order.
+from the west edge of the core. The six SRAMs stand in one row along the
+north edge, the pilot pairs first and the estimate pair next to them, so
+that the fit unit writes the estimates from below their channel and the
+lane reads them from the east.
 
 =================  ===================  ==================================================
 region             place                contents
 =================  ===================  ==================================================
-pilot SRAMs        north-west, x 0-100  two facing pairs (MY, then R0) flush with the north
+pilot SRAMs        north-west, x 0-95   two facing pairs (MY, then R0) flush with the north
                                         edge, a 14 um pin channel in each pair
-estimate SRAMs     north-east           one facing pair, flush with the north and east edges
-lanes              centre, x 100-200    lane 0 west and lane 1 east of the corner-turn
+estimate SRAMs     north, x 95-142      one facing pair, flush with the north edge, east of
+                                        the pilot SRAMs
+lane               centre and east      below the estimate SRAMs' east side and the free
+                                        north-east band
 corner-turn        centre, south        above the RE pins
 pilot path         south-west           despreader and generators next to the RE register,
-                                        energy test and fit below the pilot SRAMs,
+                                        energy test, fit below the estimate SRAMs,
                                         estimate egress above its pins
 decision path      south-east           lane combine, queue and egress above the decision
                                         pins

@@ -60,7 +60,7 @@ foreach {first second} $pilot_macros {
     set left [expr {$left + 2 * $width + $channel}]
 }
 
-set left [expr {[$core xMax] - [llength $estimate_macros] / 2 * (2 * $width + $channel)}]
+set left [expr {[$core xMin] + round([lindex $estimate_region 0] * $dbu)}]
 foreach {first second} $estimate_macros {
     place_pair $first $second $left
     set left [expr {$left + 2 * $width + $channel}]

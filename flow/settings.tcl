@@ -59,12 +59,14 @@ set site_name           asap7sc7p5t
 
 # Each group is a row of facing pairs, listed west to east: the first of a
 # pair is mirrored (MY) so that its pins face the second (R0) across the
-# channel. Pilot pairs start at the west edge, the estimate pair ends at the
-# east edge, and every macro stands flush with the north edge.
+# channel. Pilot pairs start at the west edge and the estimate pair follows
+# them at the west edge of its region, so the six macros stand in one row
+# flush with the north edge, with the fit unit that writes the estimates
+# below them and the lane to the east.
 set pilot_macros    {u_pilot_mem_0.u_macro u_pilot_mem_1.u_macro u_pilot_mem_2.u_macro u_pilot_mem_3.u_macro}
 set estimate_macros {u_est_mem_0.u_macro u_est_mem_1.u_macro}
 set pilot_region    {0 100}
-set estimate_region {207.04 257.04}
+set estimate_region {94.88 142.32}
 set macro_channel   14.0
 set macro_grid      0.048
 
