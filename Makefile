@@ -339,12 +339,13 @@ own-checks: $(BUILD)/6_final.gds
 	done; \
 	exit $$status
 
-# The views follow the sign-off run, which does not read them
+# The views are built ahead of the sign-off run, which compares the committed
+# LEF and Liberty with them
 signoff: $(BUILD)/6_final.gds
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/mud || status=1; \
 	$(MAKE) --no-print-directory views views-check views-check-fault || status=1; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/mud || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------

@@ -187,9 +187,10 @@ set target [open $views/$model.lib w]
 puts $target "/* $model.lib
    Timing model of the mud macro, functional mode, $corner corner ($conditions)
 
-   Written by make views (flow/views_liberty.tcl, write_timing_model) from
-   $build/6_final.odb, commit $::env(VIEWS_COMMIT),
-   with the flow's own extraction and only this corner's libraries loaded.
+   Generated file, written by make views (flow/views_liberty.tcl with
+   write_timing_model) from the final layout 6_final.odb, with the flow's
+   own extraction and only this corner's libraries loaded. The build's
+   commit is in the views manifest.
    The arcs carry the block's on-chip variation (${early}/${late} on cells and
    nets, ${macro_early}/${macro_late} on the SRAMs), so the parent must not derate
    this instance again. Clock-to-output arcs hold the latest arrival only, so

@@ -38,8 +38,9 @@ $(VIEWS)/mud.lef: $(FINAL) $(call src,flow/views.tcl scripts/abstract_lef.py) $(
 	$(call stage,7_views,$(ODB_TCL) flow/views.tcl)
 	$(PYTHON) scripts/abstract_lef.py $(VIEWS)/work/mud_abstract.lef $(VIEWS)/work/mud_abstract.txt $@ \
 	    --header "mud.lef" --header "Abstract of the mud macro" --header "" \
-	    --header "Written by make views (flow/views.tcl with write_abstract_lef, scripts/abstract_lef.py)" \
-	    --header "from $(FINAL), commit $(views_commit)."
+	    --header "Generated file, written by make views (flow/views.tcl with write_abstract_lef," \
+	    --header "scripts/abstract_lef.py) from the final layout 6_final.odb. The build's commit" \
+	    --header "is in the views manifest."
 
 $(VIEWS)/mud.v $(VIEWS)/mud_power.v: $(VIEWS)/mud.lef ;
 
