@@ -353,7 +353,233 @@ the routed run named in the table were made after it.
 - The surviving lane mutant (bit 28 of a carry of the third accumulate),
   which is in logic that was not changed.
 
-3. Status
+3. Release 1.1 second area round
+================================
+
+The second round of RTL changes (area record, sections 9.1 and 9.2) was
+reviewed against the algorithm, interface and design specifications, with no
+part in making them. It covers the Gold generator gate, the 14-bit pair sums,
+the unregistered bit 1 of the slot energies, the pair counter and end flags of
+the despreader, the four clock gates of the fit unit and the serial constant
+product of the decision unit. Concrete cases were worked through the changed
+logic, and a short simulation settled each case that one could decide. No
+functional fault was found. The table lists a mutant that the sign-off bench
+cannot kill although a case for it exists, a weak assertion, the timing
+hazards that remain open, stale formal results and numbers in the records, and
+the checks that settled the other questions (severity none).
+
+The review simulations used a copy of the bench with probes bound into
+``mud_despread``, ``mud_lsfit`` and ``mud_decide``, built outside the tree.
+The probes rebuilt the former pair counter, end flags, moment, word and stream
+registers beside the new ones and compared them on every write-back, fit
+issue cycle and offered estimate. They also measured the cycles from
+``subframe_start`` to the first lane item. All 17 runs (the twelve bench runs
+and the five range runs) passed, with 280 subframe starts, 8,883 write-backs
+and 26,181 fit issue cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A13
+     - Is the serial ``K = nv 355`` ready before its first use in every
+       subframe? The edge that samples ``subframe_start`` clears
+       ``noise_scale`` and loads 9 into ``scale_step``, the next nine edges
+       form K (every partial value is ``nv`` times a prefix of 355, at most
+       ``65535 x 355 < 2^25``), and the digits follow one edge later. An item
+       therefore needs ``valid_1`` at least 10 cycles after that edge. The
+       shortest subframe (one PRB) has a pilot pass of 32 beats before any
+       data beat, so the margin holds for every legal descriptor. The working
+       copy is frozen from the accepting edge, two edges before
+       ``subframe_start`` rises, until the REPORT state ends, so a late
+       acceptance shifts both together. A core reset during the nine steps clears ``scale_step``, and
+       the next start forms K again. Back-to-back subframes cannot overlap,
+       because RUN leaves only after ``dec_done``. It is correct.
+     - none
+     - None needed.
+     - existing: the K assertion in ``mud_decide`` on every item of every
+       bench run; review probe: at least 140 cycles from
+       ``subframe_start`` to the first item (``reset_both``, one-PRB
+       subframes), 0 mismatches of K in 17 runs, ``corners:presence`` at
+       ``nv = 65535``
+   * - A14
+     - The surviving mutant 26 of the current draw (``mud_decide``, bit 2 of
+       the magnitude of digit row 7 inverted, an error of 2^16 in
+       ``Gsum K``) is exactly the fault that the ``penalty`` case was built
+       to catch. That case runs only in ``make range-cases``, and the
+       sign-off bench and its mutant check run only the twelve runs listed
+       in ``design.json``. A copy of the RTL with the mutant passed the
+       ``corners`` run and failed ``corners:penalty:1`` (``BENCH FAIL
+       decision 6 of subframe 0``). The mutant bar is therefore met with no
+       margin (26 of 30) while a case that kills one more survivor is in
+       the tree. The record's "no bench run showed a difference" holds only
+       for the sign-off runs.
+     - medium
+     - The bench's twelve runs are locked for this release, so the case
+       cannot join them. It runs in ``make range-cases`` (and CI), and the
+       mutant stays a survivor of the sign-off mutant check, listed as a
+       weakness. The survivor note of the area record, section 9.2.3, is
+       corrected.
+     - ``make range-cases`` (``corners:penalty:1``); review: the mutant
+       copy fails ``corners:penalty:1`` and passes ``corners``
+   * - A15
+     - Do the 14-bit pair sums hold for every input, not only within the
+       range of the algorithm? The presums are formed from any 12-bit I and
+       Q, so ``P`` lies in [-4096, 4094] and ``D`` in [-4095, 4095] for
+       every beat. A sum of two lies in [-8192, 8190] and a difference in
+       [-8191, 8191], which is the 14-bit range with nothing to spare. The
+       bank negates a term of -8192 to +8192 in its 16-bit accumulate, as
+       before. The proof holds for arbitrary beats, including framing
+       errors and random data.
+     - none
+     - None needed. The pair-stage assertion fails on a broken presum, as
+       the record shows.
+     - existing: the pair-stage assertion in every bench run; review probe:
+       the registered pair values reached -8192 and +8191 in ``corners``,
+       ``corners:extremes``, ``stalls:extremes`` and ``corners:limits``
+   * - A16
+     - The assertion ``!full[1]`` on the slot squares cannot fire on the
+       current RTL, since ``x^2`` is 0 or 1 modulo 4 and the square function
+       is exact. It guards the constant bit against a later edit of the
+       square, but checks nothing of its other 21 bits or of the truncation
+       to 22 bits, where ``x = -2048`` would give 2^22 and be stored as 0.
+       That value is out of reach only through the pilot-sum bound of 24,576
+       (``|x| <= 1536``). The Gold gate assertion is of the same kind. It
+       follows from the gate enable, and the bench catches the converse case
+       of a missed jump.
+     - low
+     - Compare ``full`` with the square of the signed slot value and assert
+       ``|x| < 2048`` on every square, as A6 did for the lane squarer.
+     - to be written: the exact square assertion, checked in every bench run
+       and once on a copy with one cross-product row moved
+   * - A17
+     - Are the new gate enables exactly the former load conditions? The Gold
+       gate opens on ``active && (start_d || step32 || step4 || step2)``,
+       which is the old unit gate times the old select, and ``start_d``
+       implies ``active``. The word and stream gates repeat their former
+       conditions, which are formed from registers only (``hand_a`` and
+       ``hand_b`` do not depend on ``est_ready``). The moment gate drops the
+       ``tag_valid[1]`` term of the former sums gate. It is equal because
+       ``tag_first[1]`` and ``tag_point[1]`` shift from ``fit_req`` as
+       ``tag_valid`` does, and ``fit_req`` is reset, so they imply
+       ``tag_valid[1]`` two edges after any reset. Every new gate takes
+       ``scan_en`` and is open in reset. After reset every enable is a
+       known value, so no gated clock is unknown in a four-state run.
+     - none
+     - None needed.
+     - existing: estimates are checked word by word in every bench run;
+       review probe: 0 mismatches of moment, word and stream registers
+       against their former load conditions in 17 runs, with
+       ``reset_core``, ``reset_both``, ``stalls`` and ``longstall``
+   * - A18
+     - Because the new gates are open in reset, ``est_data``, ``est_hyp``
+       and ``out_final`` now load at every reset edge, whereas before they
+       held. ``est_valid`` falls at the same edge (Interface specification,
+       section 2.2), so no offered word changes, and ``est_done`` stays low
+       because ``est_valid`` is low. The same holds with ``test_mode``, where
+       the reset pin reaches the gates directly. The generators take
+       two-bit jumps in reset and are loaded by ``start_d`` before any
+       pilot beat. It is correct.
+     - none
+     - None needed.
+     - existing: bench runs ``reset_core`` and ``reset_both`` (valid and
+       data held check, test-mode resets)
+   * - A19
+     - Is the pair counter at stage b equal to the former count delayed by
+       two at every write-back, and the new ``done_c`` equal to the former
+       one? ``end_b`` and the increment are the stage-0 conditions delayed
+       by two, with the same priority. Only ``start_d`` clears it early, by
+       two edges, not one as the record says (area record, section
+       9.1.3.4). The first group end of a pass is transferred no earlier
+       than the seventh edge after ``start_d`` rises and reaches stage b two
+       edges later, after both versions have cleared, so no write-back sees
+       the difference. ``slot_b && second_b`` is symbol 13
+       for every 4-bit symbol value, which is the former
+       ``last_symbol``.
+     - none
+     - None needed.
+     - review probe: 0 mismatches of ``pair_b`` and ``done_c`` against the
+       former chain in 8,883 write-backs of 17 runs, with the reset runs
+   * - A20
+     - The new gated branches have not been placed. ``u_stream_gate`` puts
+       the estimate output registers (``est_data``, ``est_hyp``) behind an
+       ICG for the first time, so the port budget of ``est_*`` and the skew
+       at those port registers now include the ICG and a gated subtree that
+       spans the estimate pins. ``est_data`` feeds the ungated
+       ``est_mem_wdata`` with no logic between, which is a hold path across
+       branches, the kind that needed hold repair in release 1.0. The
+       ``moment`` endpoint lost 39 ps at synthesis (110.2 ps). The
+       ``u_gold_gate`` enable is the deepest of the new enables (the
+       ``last_group`` compare and the ``align`` compares) and meets a clock
+       gating check taken at the ICG, earlier than at its 93 flops. No
+       figure for it was reported.
+     - low
+     - Read the port budget and port-register skew of ``est_*``, the hold of
+       ``est_mem_wdata``, the ``moment`` setup and the clock gating checks
+       of the five new gates on the next placed run. If the stream gate
+       costs port slack, return ``est_data`` to the ungated clock with its
+       hold multiplexer (131 bits).
+     - to be run: the next placement and sign-off timing run (port budgets
+       and clock gating checks, SS and FF)
+   * - A21
+     - The formal record gives the results of ``despread-valid`` and
+       ``despread-align`` from the RTL of commit ab04e57. A miter result
+       depends on the whole despreader, and the despreader has since changed
+       (Gold gate, pair counter, end flags, pair widths), not only outside
+       the patched lines. The draw numbers also disagree between documents.
+       The formal record gives ``despread-valid`` as draw 25 and
+       ``cdc-reset`` as 109, while the area record gives 26 (section 9.1.4)
+       or 23, and 106 (section 9.2.3), and calls the ``mud_cdc`` survivor
+       one of the units of this round. Section 2 of the design
+       specification still lists the lanes, the corner-turn and the pilot
+       datapath as the gated units, without the fit unit's four gates.
+     - low
+     - Run the despreader proofs again on the current RTL, or mark their
+       rows as results of ab04e57. Take the draw numbers from one report and
+       name survivors by what they change. Add the fit unit's gates to
+       section 2 of the specification.
+     - to be run: ``make -k formal`` on the current RTL; review: the three
+       controls fail on the current RTL, as they must, and ``despread
+       valid`` showed no failure through step 19 in 200 s (stopped)
+
+The review made the following runs, with two threads.
+
+====================================  ==================================================
+run                                   verdict
+====================================  ==================================================
+``make bench THREADS=2``              ``PASS lock 3 of 3``, ``PASS design 14 of 14``,
+                                      ``PASS bench 16 of 16``,
+                                      ``bench_subframe_cycles=36119``,
+                                      ``SIGNOFF PARTIAL``
+``make range-cases THREADS=2``        BENCH PASS on all five runs, ``penalty`` included
+``python3 -m pytest -q model/tests``  89 passed
+bench with review probes              BENCH PASS on all 17 runs, probe figures as above
+mutant 26 copy of ``mud_decide``      ``corners``: BENCH PASS. ``corners:penalty:1``:
+                                      BENCH FAIL, decision 6 of subframe 0
+``make formal-controls``              the three controls fail, as they must
+``despread.sby valid``, 200 s cap     no failure through step 19, stopped
+====================================  ==================================================
+
+The review left the following out.
+
+- Section 9.3 of the area record (the lane), which is not in the RTL.
+- Synthesis, placed or routed timing, hold at FF and the clock gating checks
+  of the new gates. The timing figures of the record were taken as given.
+- ``make verify`` (coverage and the mutant draw), the netlist simulations
+  (gate-level bench, scan flush, four-state reset check), the equivalence
+  check and the full proofs under ``formal/``.
+- Power and IR drop with the five new gates.
+- The area figures of the record, and the units that this round did not
+  change.
+- The contents of the ``penalty`` case beyond its edge selection and the
+  one mutant above.
+
+4. Status
 =========
 
 Every finding's covering test or run was made on the frozen RTL, whose
