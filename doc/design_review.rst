@@ -579,7 +579,245 @@ The review left the following out.
 - The contents of the ``penalty`` case beyond its edge selection and the
   one mutant above.
 
-4. Status
+4. Release 1.1 third area round
+===============================
+
+The five clock gates that release 1.1 adds to ``u_decide`` and ``u_desc``
+were reviewed against the design specification, the interface
+specification and the area record, section 11.1. The
+review had no part in making them. Each enable was compared with the load
+condition that it replaces, cycle by cycle, through reset, stalls,
+back-to-back subframes and a descriptor offered early, late or while the
+unit is busy. Every enable equals its former select in every cycle, so no
+functional fault was found. The rows below give the physical hazards that
+only a placed run can settle, a statement of the specification that no
+longer holds, two gaps in what the bench can see, and the questions that
+the review settled (severity none).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A22
+     - Without the hold multiplexer, the 64 ``desc_data`` bits go from the
+       pins to the D inputs of the working copy with no logic cell between
+       them, and the 59 bits of ``cfg_thresh``, ``cfg_pres`` and
+       ``cfg_window`` go flop to flop with none. The capturing flops now sit
+       on the branch of ``u_copy_gate``. The minimum input delay is 0 from
+       the mean clock arrival, so every one of these 123 endpoints is a hold
+       candidate at FF. Each repair buffer takes back part of the 21.2 um2
+       that ``u_desc`` saved at synthesis, and the hold buffers already grew
+       by 39.5 um2 from release 1.0 to run ``closure4``. The saving was
+       measured before placement, on one pair of synthesis runs.
+     - medium
+     - Read hold at FF on the ``wk_*`` endpoints from the next placed run
+       and count the hold buffers that repair inserts there against the
+       saving. If the repair costs more than the multiplexer did, remove
+       ``u_copy_gate`` and restore the enable.
+     - next placement run of the changed RTL (hold report at FF on
+       ``u_desc``, ``make census`` hold buffers), to be run
+   * - A23
+     - The 123 flops of the working copy are placed next to their readers,
+       which are spread over the core (``u_despread`` in the south-west,
+       ``u_detect`` and ``u_lsfit`` under the pilot SRAMs, ``u_corner_turn``
+       in the centre, ``u_decide`` in the south-east, ``u_cdc`` and
+       ``u_seq`` in the west). One gate now clocks them all, so its branch
+       must reach across the core. The skew between that branch and the
+       ungated readers adds to every path from the copy. This includes the
+       one-cycle path from the copy through ``wk_illegal`` into the state
+       of ``u_seq`` at the edge after acceptance, and the short paths from
+       ``wk_sf`` and ``wk_tag`` into ``dec_data`` and from ``wk_nid0``,
+       ``wk_nid1``, ``wk_sf`` and ``wk_tag`` into the status report.
+     - low
+     - After clock tree synthesis, read the buffers, latency and skew of the
+       ``u_copy_gate`` branch, and setup and hold on the paths above. If
+       the branch spans the core, give each reader region a gate of its own
+       or keep the multiplexer.
+     - next clock tree run of the changed RTL (skew report of the branch,
+       setup at SS and hold at FF), to be run
+   * - A24
+     - In ``u_decide`` each sum feeds its own adder and the other PRB's. The
+       shortest path runs from ``g_sum[0]`` through the PRB select and the
+       XOR of bit 0 into ``g_sum[1]``, which is two or three cells between
+       two gated branches. ``first_1``, ``item_prb[1]`` and ``count_1`` run
+       from the ungated clock into both sums through as few cells. In the
+       same way ``free_hyp`` reaches the first-pass results on their gated
+       branches through the 4:1 select alone. These are hold paths between
+       clock branches that no longer share a leaf.
+     - low
+     - Read hold at FF on ``g_sum`` and ``g_first_result`` endpoints from
+       the next placed run. Repair by the flow's usual hold buffering.
+     - next placement run of the changed RTL (hold report at FF on
+       ``u_decide``), to be run
+   * - A25
+     - The design specification (section 2) states that every gate is open
+       while its domain is in reset, and the wrapper and the unit table
+       both describe ``mud_clock_gate`` as open in reset. The five new
+       gates tie ``rst`` low and stay closed in reset. Function does not
+       depend on it, because none of the 279 gated flops has a reset
+       (row A27). The statement is nevertheless wrong for the design as
+       changed, and it is the fix of finding L1.
+     - low
+     - State in section 2 that gates in front of registers without a reset
+       take no reset and stay closed in it, and name the five gates.
+     - review of the specification text when the change lands
+   * - A26
+     - The bench cannot tell whether the enable of ``u_result_gate`` selects
+       the PRB. With one lane the beats that close PRB 0 and PRB 1 of a
+       block are at least eight cycles apart, and the decision of PRB 0
+       reads ``first_result[0]`` before a load meant for PRB 1 could
+       overwrite it. An enable of ``read_pending[2]`` alone (both results
+       loaded for every PRB) passed run ``cands``. The PRB term is correct
+       and needed with two lanes, which the bench never builds.
+     - low
+     - Keep the enable as written. Add a check that the result read by a
+       second-pass decision was loaded for the same PRB, so that a later
+       edit of this enable cannot pass unseen.
+     - assertion in ``u_decide`` on the block and PRB of the loaded result,
+       to be written; review run ``mutant_result`` (passed ``cands`` seed
+       1, a miss of the bench)
+   * - A27
+     - Can a value from before reset, or an X in a four-state simulation,
+       reach an output or a decision? The sources of all five enables are
+       cleared by reset (``valid_1`` and ``read_pending``) or held low by
+       the reset synchronizer (``desc_ready``). From the second reset edge
+       on every enable is a known 0, and an X in ``item_prb`` or
+       ``read_prb`` is masked by the AND. Before that edge the enables and
+       the gated clocks can be X, which writes X only into registers that
+       hold X already. Afterwards the gated flops keep their power-up state
+       until the first load, exactly as with the hold multiplexer. No read
+       comes before a load. ``first_1`` discards the previous sum on the
+       first item of each PRB, ``present`` and the penalty use the sums only
+       at ``item_end``, a second-pass decision reads its result at least
+       four edges after the load, and the working copy is read for a
+       subframe only after its accepting edge. While ``dec_valid`` is low,
+       ``dec_data`` can carry power-up bits of ``first_result``, as it did
+       before the change.
+     - none
+     - None needed.
+     - review runs ``na_reset_both``, ``na_cands``, ``na_stalls`` and
+       ``na_workload`` with a random power-up state (all pass). A
+       four-state run is to be written (row A29)
+   * - A28
+     - Does scan shift pass through the new gates? Each gate takes ``SE``
+       from the macro's ``scan_en`` pin, as every other gate does, and the
+       stitch stage stops on a gate whose ``SE`` is on another net. The 279
+       flops stay scan flops, and the restitch already traces clock gates,
+       so it keeps the chain ends on ungated branches. With ``scan_en`` low
+       in test mode the gates follow their functional enables, whose
+       sources are themselves on the chains.
+     - none
+     - None needed.
+     - stitch stage of the next placement run; ``make scan-flush`` and
+       ``make scan-flush-fault`` on the next final netlist, to be run
+   * - A29
+     - The sign-off bench builds with ``--x-initial unique`` but runs
+       without ``+verilator+rand+reset+2``, so every register starts at 0.
+       Run ``reset_both``, which covers the random start of finding L1,
+       therefore never starts from a random state. With a random start the
+       assertions of ``u_decide`` (queue, energy and noise scale), ``u_lane``
+       and ``u_lsfit`` fail at time 0, before the synchronized reset has
+       been seen, because their ``!rst`` term is itself random then. The RTL
+       before the change fails in the same way, and the changed RTL passes
+       the same runs with the assertions off.
+     - low
+     - Qualify the design assertions with a flag that is set by the first
+       synchronized reset, and run ``reset_both`` with a random start.
+       Add a four-state check that samples ``dec_data`` whenever
+       ``dec_valid`` is high after a power-up without preset state.
+     - review runs ``rand_reset_both``, ``rand_cands`` and
+       ``rand_stalls`` and their ``base_rand_`` twins on the RTL before the
+       change (assertion at time 0, failed), and the ``na_`` runs of row
+       A27; four-state check to be written
+   * - A30
+     - Do the bench runs see an enable that opens too often? An enable of
+       ``valid_1`` alone for both sums failed run ``cands`` on the first
+       decision of subframe 1. A copy gate that never closes passed run
+       ``cands``, which holds ``desc_data`` after acceptance, and failed run
+       ``stalls``, which changes ``desc_data`` after acceptance. The gate
+       enables that open too often are therefore seen, except in row A26.
+     - none
+     - None needed.
+     - review runs ``mutant_sum`` (failed ``cands``) and ``mutant_copy``
+       (passed ``cands``, failed ``stalls``)
+   * - A31
+     - Do the enables arrive late in the cycle? Each enable is formed from
+       registers through at most one AND and a one-bit compare. None comes
+       from a pin, and ``desc_ready`` is ``desc_ready_q`` ANDed with the
+       last synchronizer stage. The enable setup of a gate is checked
+       against the clock at the gate, ahead of its leaves, which still
+       leaves most of the period.
+     - none
+     - None needed.
+     - setup report on the ``ENA`` pins of the five gates in the next
+       placed run, to be run
+
+
+The runs made for this review gave the verdict lines in the following
+table. Runs ``make bench`` and ``make range-cases`` were made on the change
+as given. The other runs, except those named ``base_rand_``, used a copy of
+the changed RTL in which a plusarg selects a wrong enable for one group of
+gates and which is otherwise unchanged, built with ``--x-initial unique`` and
+two threads.
+
+=================================  ====================================================  ===========================
+run                                verdict lines                                         meaning
+=================================  ====================================================  ===========================
+``make bench THREADS=2``           ``PASS lock 3 of 3``, ``PASS design 14 of 14``,       pass
+                                   ``PASS bench 16 of 16``,
+                                   ``bench_subframe_cycles=36119``,
+                                   ``SIGNOFF PARTIAL`` (other checks not run)
+``make range-cases THREADS=2``     ``BENCH PASS`` for corners extremes, stalls           pass
+                                   extremes, corners limits, corners presence and
+                                   corners penalty
+no mutant, cands seed 1            ``BENCH PASS``                                        pass, copy as given
+``mutant_sum``, cands seed 1       ``BENCH FAIL decision 0 of subframe 1``               mutant caught
+``mutant_result``, cands seed 1    ``BENCH PASS``                                        mutant missed (A26)
+``mutant_copy``, cands seed 1      ``BENCH PASS``                                        mutant missed by this run
+``mutant_copy``, stalls seed 7     ``BENCH FAIL re_pass shows 1 where 2 is due``         mutant caught
+``rand_reset_both``, seed 2        ``Assertion failed`` in ``mud_decide`` at time 0      fail (A29)
+``rand_cands``, seed 3             ``Assertion failed`` in ``mud_lane`` at time 0        fail (A29)
+``rand_stalls``, seed 3            ``Assertion failed`` in ``mud_decide`` at time 0      fail (A29)
+``rand_reset_core``, seed 3        ``BENCH PASS``                                        pass
+``base_rand_reset_both``, seed 2   ``Assertion failed`` in ``mud_decide`` at time 0      fail, before the change
+``base_rand_stalls``, seed 3       ``Assertion failed`` in ``mud_decide`` at time 0      fail, before the change
+``base_rand_cands``, seed 3        ``Assertion failed`` in ``mud_lane`` at time 0        fail, before the change
+``base_rand_cands``, seed 4        ``Assertion failed`` in ``mud_lsfit`` at time 0       fail, before the change
+``na_reset_both``, seed 2          ``BENCH PASS`` (design assertions off)                pass, weakened
+``na_cands``, seed 3               ``BENCH PASS`` (design assertions off)                pass, weakened
+``na_stalls``, seed 3              ``BENCH PASS`` (design assertions off)                pass, weakened
+``na_workload``, seed 1            ``BENCH PASS`` (design assertions off)                pass, weakened
+=================================  ====================================================  ===========================
+
+The ``rand_``, ``base_rand_`` and ``na_`` runs start from a random state
+(``+verilator+rand+reset+2``). The ``base_rand_`` runs use the RTL before
+the change, built in the same way. The ``na_`` runs also turn off every
+assertion in the design (``+verilator+noassert``), while the bench's own
+checks of decisions, estimates, reports and latency stay on.
+
+The review left the following out.
+
+- Placement, clock tree synthesis, routing and every timing figure. Rows
+  A22, A23, A24 and A31 stand open until a placed run of the changed RTL is
+  read.
+- ``make verify`` (coverage and the mutant draw), the equivalence check, the
+  ``rtl`` sign-off check that proves the gates as enables, and ``make
+  synth``. No area figure of the record was reproduced.
+- The netlist simulations (scan flush, reset X check and lockstep), and any
+  four-state simulation of the RTL, because Icarus Verilog does not read the
+  parameter array of ``u_decide``.
+- A build with two lanes, which the bench does not make.
+- Power and IR with the five gates.
+- The registers of ``u_decide`` that keep their multiplexers, and every
+  unit other than ``u_decide``, ``u_desc`` and the wiring of ``scan_en`` in
+  ``mud``.
+
+5. Status
 =========
 
 Every finding's covering test or run was made on the frozen RTL, whose
