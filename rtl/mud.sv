@@ -290,7 +290,6 @@ module mud #(
 
     mud_desc u_desc (
         .clk        (clk),
-        .scan_en    (scan_en),
         .desc_ready (desc_ready),
         .desc_data  (desc_data),
         .cfg_thresh (cfg_thresh),

@@ -5,7 +5,6 @@
 
 module mud_desc (
     input  logic        clk,
-    input  logic        scan_en,
 
     // Descriptor pins
     input  logic        desc_ready,
@@ -40,33 +39,24 @@ module mud_desc (
 
     // The copy follows the pins and the configuration while desc_ready is
     // high and freezes at the accepting edge, so the enable is a register and
-    // never the late desc_valid input. The unit has no reset, so the gate
-    // takes none.
-    logic copy_clock;
-
-    mud_clock_gate u_copy_gate (
-        .clk     (clk),
-        .en      (desc_ready),
-        .rst     (1'b0),
-        .scan_en (scan_en),
-        .gclk    (copy_clock)
-    );
-
-    always_ff @(posedge copy_clock) begin
-        wk_sf      <= desc_data[3:0];
-        wk_first   <= desc_data[10:4];
-        wk_count   <= desc_data[17:11];
-        wk_nid0    <= desc_data[26:18];
-        wk_nid1    <= desc_data[35:27];
-        wk_own_hyp <= {desc_data[37], desc_data[36]};
-        wk_start   <= desc_data[39:38];
-        wk_vshift  <= desc_data[42:40];
-        wk_crs     <= desc_data[44:43];
-        wk_tag     <= desc_data[47:45];
-        wk_nv      <= desc_data[63:48];
-        wk_thresh  <= cfg_thresh;
-        wk_pres    <= cfg_pres;
-        wk_window  <= cfg_window;
+    // never the late desc_valid input
+    always_ff @(posedge clk) begin
+        if (desc_ready) begin
+            wk_sf      <= desc_data[3:0];
+            wk_first   <= desc_data[10:4];
+            wk_count   <= desc_data[17:11];
+            wk_nid0    <= desc_data[26:18];
+            wk_nid1    <= desc_data[35:27];
+            wk_own_hyp <= {desc_data[37], desc_data[36]};
+            wk_start   <= desc_data[39:38];
+            wk_vshift  <= desc_data[42:40];
+            wk_crs     <= desc_data[44:43];
+            wk_tag     <= desc_data[47:45];
+            wk_nv      <= desc_data[63:48];
+            wk_thresh  <= cfg_thresh;
+            wk_pres    <= cfg_pres;
+            wk_window  <= cfg_window;
+        end
     end
 
     // -------------------------------------------------------------------------
