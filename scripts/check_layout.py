@@ -186,9 +186,15 @@ def check_macros(check, block, settings):
         if group == "pilot" and names and names[0] in found:
             west = found[names[0]].getBBox()
             check.result("macros", west.xMin() == core.xMin(), f"{names[0]} flush with the west edge")
-        if group == "estimate" and names and names[-1] in found:
-            east = found[names[-1]].getBBox()
-            check.result("macros", east.xMax() == core.xMax(), f"{names[-1]} flush with the east edge")
+        # The estimate pair follows the pilot pairs in one row
+        if group == "estimate" and names and names[0] in found:
+            pilot_last = flow_settings.words(settings, "pilot_macros")[-1]
+            if pilot_last in found:
+                gap = found[names[0]].getBBox().xMin() - found[pilot_last].getBBox().xMax()
+                check.result("macros", gap == 0, f"{names[0]} abuts {pilot_last}, "
+                             f"{microns(gap, dbu):.3f} um apart")
+            else:
+                check.result("macros", False, f"{pilot_last} is missing, so the row cannot be checked")
 
     boxes = [(name, inst.getBBox()) for name, inst in found.items()]
     clashes = [(a, b) for i, (a, box) in enumerate(boxes) for b, other in boxes[i + 1:] if overlaps(box, other)]
