@@ -8,7 +8,9 @@ SHELL       := /bin/bash
 .DELETE_ON_ERROR:
 
 BUILD       ?= build/mud
-THREADS     ?= 8
+# Placement and repair repeat exactly only at one thread count, and the
+# committed views were built at this default (run closure6)
+THREADS     ?= 6
 # Detailed routing repeats exactly only at one thread count, so it is pinned
 ROUTE_THREADS := 12
 DESIGN_JSON ?= design.json

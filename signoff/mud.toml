@@ -12,6 +12,16 @@ synth = "build/mud/1_synth.v"
 odb   = "build/mud/6_final.odb"
 gds   = "build/mud/6_final.gds"
 
+# Hand-off views committed from run closure6 (make views), which a rebuild
+# must reproduce
+[[rebuilt]]
+committed = "views/mud.lef"
+built     = "build/mud/views/mud.lef"
+
+[[rebuilt]]
+committed = "views/mud_func_*.lib"
+built     = "build/mud/views/mud_func_*.lib"
+
 [[macro]]
 name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
