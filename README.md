@@ -19,7 +19,7 @@ protocols and registers (`interface.rst`), the bit-exact algorithm
 | release | commit | state | record |
 |---|---|---|---|
 | 1.0 | 5737880 | signed off, `SIGNOFF PASS` with and without the release bars | `runs/release.rst`, `runs/closure3.rst` |
-| 1.1 | not yet | area recovery at unchanged function and timing, in progress | `runs/area.rst`, `runs/closure4.rst` |
+| 1.1 | not yet | area recovery at unchanged function and timing, RTL frozen at f562db8, not signed off | `runs/area.rst`, `runs/closure4.rst`, `runs/closure5.rst`, `runs/closure6.rst` |
 
 Release 1.0 rebuilds from its own commit: `git checkout 5737880`, an empty
 `build/` folder, then `make signoff SIGNOFF_FLAGS=--record` (about four
@@ -29,75 +29,88 @@ hours on 8 threads), which gives the figures of run `closure3` below.
 
 Release 1.0 froze its RTL at commit c3217ed and its outline at a core of
 273.24 um by 170.64 um inside a die of 275.40 um by 172.80 um (47,589 um2).
-Release 1.1 changes the RTL of six units for area, each change with its
-reason, cells before and after, and range proof in `runs/area.rst`, and
-re-sizes the outline for the recovered area to a core of 257.04 um by
-160.92 um (41,363 um2, 1.597:1) inside a die of 259.20 um by 163.08 um
-(42,270 um2), the project's own target (`doc/spec.rst`, section 5.1). The
-locked die area goal of 47,600 um2 stays. The new RTL freeze waits for the
-area target.
+Release 1.1 changes the RTL of seven modules for area in three rounds, each
+change with its reason, cells before and after, and range proof in
+`runs/area.rst`. Its RTL is frozen at commit f562db8, after the third
+round. The outline is re-sized for the recovered area to a core of 257.04
+um by 160.92 um (41,363 um2, 1.597:1) inside a die of 259.20 um by 163.08
+um (42,270 um2), the project's own target (`doc/spec.rst`, section 5.1),
+and the six SRAMs stand in one row along the north edge (section 5.2). The
+locked die area goal of 47,600 um2 stays.
 
 ## Status
 
 Release 1.0 (commit 5737880) is the released and signed-off design. Its
 figures are in the first table below, from run `closure3`.
 
-Release 1.1 is not signed off. Figures of its work come from these runs:
-`area_place` (commit 858469b's logic with an earlier lane assertion, to
-placement), `closure4` (commit 995cfe4, a fresh clone with an empty build
-folder, `make final`) and `area_r2` (commit bf84acd, to placement). What
-is closed for release 1.1:
+Release 1.1 is not signed off. Its figures come from these runs:
+`closure4` (commit 995cfe4, first round, fresh clone, `make final`),
+`r3_base`, `r3_abc_units`, `r3_row` and `r3_keep` (to placement, commit
+988ff3b with the trial named), `closure5` (commit a61617a, fresh clone,
+stopped after its ECO) and `closure6` (commit f562db8, fresh clone, the
+frozen RTL). What is closed for release 1.1:
 - Diagnosis of where the area goes, by unit and function (`runs/area.rst`,
   sections 1 and 2), and the synthesis mapping trials, judged at placement
-  (section 3): none beat the release script on timing.
-- Two rounds of RTL recovery (sections 4 to 9): the flat netlist falls
-  from 10,092 to 8,435 um2 of standard cells (-16.4%, run `area_r2`) and
-  from 81,733 to 66,329 cells, with every case bit-exact, 36,119 cycles per
-  subframe and the 16-cycle decision latency.
+  (sections 3 and 11.2): none beat the release script.
+- Three rounds of recovery (sections 4 to 9 and 11). The flat netlist
+  falls from 10,092 to 8,432 um2 of standard cells (-16.4%, run
+  `closure6`) and from 81,733 to 66,298 cells, with every case bit-exact,
+  36,119 cycles per subframe and the 16-cycle decision latency.
 - Range cases for every narrowed width (`make range-cases`, run by CI), a
   case that catches the penalty rounding mutant, and the mutant proofs
-  named by their change (`formal/README.rst`).
-- An independent review of the first round's changes (findings A1 to A12
-  in `doc/design_review.rst`).
-- The outline and the unit sizes in `doc/spec.rst`.
+  named by their change, run again on the frozen RTL's units
+  (`formal/README.rst`).
+- Reviews with no part in the changes: findings A1 to A12 (first round),
+  A13 to A21 (second round) and A22 to A31 (third round) in
+  `doc/design_review.rst`. No functional fault was found. Finding A23 (the
+  descriptor's gated branch) was confirmed at global route of `closure5`
+  and removed from the RTL.
+- Synthesis keeps every register and its encoding, so the rtl check pairs
+  every register by name (`runs/area.rst`, section 11.3).
+- Floorplan: the outline, and the SRAMs in one row from the west edge,
+  3.9% less wire at placement (run `r3_row`).
 - Global route takes M7 at its extracted capacitance
   (`runs/grt_calibration.rst`), and the views' parent check times the FF
   model in a session of its own (`runs/views_ff.rst`).
+- The LEF and Liberty headers name no commit or path, so committed views
+  can equal rebuilt ones, and `make signoff` builds the views ahead of the
+  sign-off run.
+
+Run `closure6` is the candidate for release 1.1. Its final layout meets
+setup (+1.90 ps at SS) and hold (+3.27 ps at FF) after one ECO pass, with
+9,967.5 um2 of standard cells without taps (13.3% below release 1.0),
+44.83% utilization and 16.75% SLVT (`runs/closure6.rst`). Its LEF and
+Liberty models are committed under `views/`, as generated files, with
+`[[rebuilt]]` entries. Its sign-off run, beside the own checks and not one
+`make signoff`, gave
+`SIGNOFF PASS mud: 28 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults, record`, with `--record`, so `runs/signoff.csv` holds its
+figures. Every own check passed once `check-final` took the new macro row
+(section 5 of the record).
 
 Open for release 1.1:
-- The area target of 9,770 um2 of standard cells at sign-off. The final
-  layout of run `closure4` reads 10,108 um2 without taps, 12.1% below
-  release 1.0's 11,497 and 338 um2 over the target, and the second round
-  took 97 um2 more at placement (run `area_r2`). Both rounds count as
-  attempts toward the target; a third is still to be made.
-- Timing margin: run `closure4` ended global route at -31.0 ps on nine
-  lane metric endpoints (finding A1 of the design review), and its ECO
-  closed the extracted layout to +3.01 ps setup and +3.50 ps hold. The
-  lane's stages read about 120 ps less slack at synthesis than in release
-  1.0, and the extra timing repair and hold buffers cost 135 um2
-  (`runs/closure4.rst`).
-- The floorplan is re-sized but not redesigned: the north band between
-  the SRAM groups is still nearly empty (`runs/closure4.png`).
-- The second round's changes (commit bf84acd) have had no independent
-  review yet.
-- The lane's second round (`runs/area.rst`, section 9.3) is held back,
-  because its mutant draw fails the bench at 25 of 30.
-- The rtl check of `closure4`: 213 registers' next states differ through 56
-  registers that synthesis merged or recoded (`lane_penalty` and others),
-  while `make lockstep` passes on the same netlist. Release 1.0's run
-  passed it on its final netlist and failed on its restitched one.
-- The LEF and Liberty views are not committed yet, so there is no
-  `[[rebuilt]]` entry.
+- The area target of 9,770 um2 of standard cells at sign-off. Three
+  rounds of recovery were made, and the best final layout (run `closure6`)
+  reads 9,967.5 um2, 197.5 um2 over. What limits it: flops are 30% of the
+  area and the algorithm needs them (section 2 of `runs/area.rst`); the
+  lane's second round waits for a test that the locked bench can run
+  (section 9.3); mapping moves by about 30 um2 between runs of the same
+  logic; and the clock tree, timing repair and hold buffers add about 640
+  um2 between placement and sign-off. `signoff/pending` lists the target.
 - The release run: one `make signoff SIGNOFF_FLAGS=--record` from a fresh
-  clone and a `--release` run.
-
-The sign-off run on the final layout of `closure4` (not one `make
-signoff`, and without `--record`) gave `SIGNOFF FAIL mud (not signed off):
-27 passed; failed: rtl, record; not applicable: frozen, antenna, rebuilt,
-levels, faults`, and every own check passed (`runs/closure4.rst`, section
-5). `signoff/pending` lists both failed checks and the area target with
-their figures.
-
+  clone at the default of six threads, which must reproduce the committed
+  views, then `signoff run signoff/mud.toml --release` with its own output
+  folder.
+- Findings of the reviews still to be covered by a change of the RTL,
+  which the freeze holds back: an exact square assertion in the despreader
+  (A16), an assertion that a decision reads its own PRB's first-pass
+  result (A26), and assertions held off until the first reset, so that the
+  bench can start from a random state (A29).
+- The penalty rounding mutant survives the bench's twelve runs, which are
+  locked for this release; the range case `penalty` kills it (A14).
+- The north-east corner of the core is empty: at 46% utilization and a
+  placement density of 0.55, about a third of the free area stays empty
+  wherever the macros stand (`runs/area.rst`, section 11.4).
 ### Release 1.0, run `closure3`
 
 | target | specification | measured | run |
@@ -200,8 +213,10 @@ runs `signoff run --early` on the placed database. Other targets:
 | `make range-cases` | the bench on the cases that drive the narrowed widths and the penalty rounding to their bounds (also run by `make ci`) |
 | `make picture` | the placement picture |
 
-`THREADS` (default 8) sets the tools' thread count and `BUILD` the build
-folder. Detailed route always runs on 12 threads, since it repeats exactly
+`THREADS` (default 6) sets the tools' thread count and `BUILD` the build
+folder. Placement and repair repeat exactly only at one thread count, and
+the committed views were built at the default (run `closure6`), so a
+rebuild that must reproduce them keeps it. Detailed route always runs on 12 threads, since it repeats exactly
 only at one thread count. Every stage restarts when the content of its
 inputs changes, not their dates: each script, constraint file and source
 has a digest under `build/mud/stamps/`, and each stage reads only its own
