@@ -88,6 +88,21 @@ levels, faults, record`, with `--record`, so `runs/signoff.csv` holds its
 figures. Every own check passed once `check-final` took the new macro row
 (section 5 of the record).
 
+The following table compares release 1.0 with the release 1.1
+candidate, each figure from the sign-off run or `check-final` of the run
+named.
+
+| figure | release 1.0 (`closure3`) | candidate 1.1 (`closure6`) |
+|---|---|---|
+| cells at synthesis, as sign-off counts them | 81,727 | 66,292 |
+| standard cells without taps | 11,497 um2 | 9,967.5 um2 (-13.3%) |
+| die area | 47,589 um2 | 42,270 um2 |
+| utilization | 43.08% | 44.83% |
+| power at TT on the workload (estimate) | 37.28 mW | 33.31 mW |
+| setup at SS / hold at FF | +2.48 / +3.73 ps | +1.90 / +3.27 ps |
+| worst slew | 0.3161 ns | 0.3185 ns |
+| SLVT share | 23.65% | 16.75% |
+
 Open for release 1.1:
 - The area target of 9,770 um2 of standard cells at sign-off. Three
   rounds of recovery were made, and the best final layout (run `closure6`)
@@ -108,6 +123,12 @@ Open for release 1.1:
   bench can start from a random state (A29).
 - The penalty rounding mutant survives the bench's twelve runs, which are
   locked for this release; the range case `penalty` kills it (A14).
+- `doc/integration.rst` and `runs/views.rst` still give release 1.0's
+  views and figures; they are renewed with the release run.
+- The global route estimate still reads the pilot write-data nets in the
+  SRAM channels about 1.35 times lighter in wire capacitance than the
+  extraction, so repair before detailed route does not see them; the worst
+  ends 1.5 ps under the slew limit (`runs/closure6.rst`, section 6).
 - The north-east corner of the core is empty: at 46% utilization and a
   placement density of 0.55, about a third of the free area stays empty
   wherever the macros stand (`runs/area.rst`, section 11.4).
