@@ -845,3 +845,56 @@ B3                          the frozen RTL's layout read 37.3 mW at TT on the
 B4                          the frozen RTL's final layout reads 43.12%
                             utilization on the sized outline, against 46%
 ==========================  =====================================================
+
+Release 1.1
+-----------
+
+The rows of sections 2 to 4 were covered as their last column says. The
+rows whose covering run was still to be made were settled by runs
+``closure5``, ``closure6`` and ``release_1_1`` (the release build of
+commit 7c88c85, whose final layout equals that of ``closure6``), as the
+following table shows. Rows A16, A26 and A29 ask for changes of the RTL,
+which its freeze at commit f562db8 holds back, and stay open, as does the
+bench gap of row A14.
+
+==========  ==================================================================
+finding     result
+==========  ==================================================================
+A1          the lane's metric stage still sets the clock: the worst setup path
+            of ``release_1_1`` runs from ``u_lane_0.distance[33]_reg`` to
+            ``u_lane_0.metric[46]_reg``, +1.90 ps at SS. Open as a margin
+A14         open: the penalty rounding mutant (draw number 27) survives the
+            twelve locked bench runs of ``release_1_1``; ``make
+            range-cases`` (``corners:penalty:1``) kills it
+A16         open: the exact square assertion is not written (RTL freeze)
+A20         sign-off of ``release_1_1``: slack, clocks (port register skew
+            0.0376 ns at SS against 0.0471 ns), sdc, constrained and
+            exceptions checks pass in both modes at SS, TT and FF
+A21         the proofs ran again on the frozen RTL's units
+            (``formal/README.rst``): ``cdc-reset`` proven,
+            ``corner-turn-gate``, ``despread-valid`` and ``despread-align``
+            undecided, so their mutants count as survivors
+A22         moot: the descriptor's copy gate was removed at commit f562db8
+A23         confirmed at global route of ``closure5`` (``u_lsfit`` read
+            -28.5 ps, with ``wk_count`` clocked 84 ps late behind the gate);
+            the gate was removed at commit f562db8, and the working copy
+            keeps its hold multiplexer
+A24         ``closure6``, final database with the ECO's extraction: +34.43 ps
+            hold on the 118 ``g_sum`` endpoints, +81.90 ps on the 38
+            ``g_first_result`` endpoints
+A25         the design specification, section 2, names the decision unit's
+            four gates as taking no reset and staying closed in it, and no
+            longer lists a descriptor gate
+A26         open: the assertion on the loaded first-pass result is not
+            written (RTL freeze)
+A28         ``release_1_1``: scan flush of the final netlist through all 16
+            chains (598 shifts), and ``make scan-flush-fault`` failed on its
+            three spoiled chains
+A29         open: the assertions are not held off until the first reset,
+            and no four-state check is written (RTL freeze)
+A31         ``make views-probes`` on the database and views of
+            ``release_1_1`` (functional constraints at SS): setup slack at
+            the ``ENA`` pins of the decision unit's gates +317.3 and +399.1
+            ps (sums) and +618.1 and +629.4 ps (first-pass results); the
+            least of all 39 gates is +7.25 ps (``u_lane_0.u_slope_gate``)
+==========  ==================================================================

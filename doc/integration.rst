@@ -17,11 +17,13 @@ per-PRB decisions to the interference-aware demodulator, all on the south
 edge, and holds an APB3 register port on its own clock on the west edge.
 The ports and protocols are specified in the interface specification.
 
-The figures in these notes come from run ``closure3``, the third clean
-rebuild of the frozen RTL from a fresh clone with the flow of commit
-a05b24a, and from the hand-off views written from its final database
-(section 7). The run passed the full sign-off. Only the input driver figure
-of section 4.2 is still taken from the earlier run ``signoff_pass``. Timing
+These notes describe release 1.1. Its figures come from run
+``release_1_1``, the release build of commit 7c88c85 from a fresh clone
+with an empty build folder by one ``make signoff SIGNOFF_FLAGS=--record``,
+and from the hand-off views that the same invocation wrote from its final
+database (section 7). The run passed the full sign-off. Release 1.0
+(commit 5737880, run ``closure3``) had another outline, pin spacing and
+port figures, so a parent built for it must be checked again. Timing
 is given at SS (0.63 V, 100 C) for setup and at FF (0.77 V, 0 C) for hold,
 with 5% on-chip variation, 28 ps of setup and 8 ps of hold uncertainty.
 
@@ -31,7 +33,7 @@ with 5% on-chip variation, 28 ps of setup and 8 ps of hold uncertainty.
 2.1 Outline and placement
 -------------------------
 
-The die is 275.40 um wide and 172.80 um high (47,589 um2), with its origin
+The die is 259.20 um wide and 163.08 um high (42,270 um2), with its origin
 at the lower left corner. The core sits 1.08 um inside the die on every
 side, and that margin holds no cells.
 
@@ -57,8 +59,8 @@ following table shows.
 =====  =====  =====  ===================  ===========================
 edge   layer  pins   pin centres (um)     pitch (um)
 =====  =====  =====  ===================  ===========================
-south  M5     463    x 5.388 to 270.012   0.576, and 0.528 at 31 places
-west   M4     119    y 5.388 to 83.388    0.672, and 0.624 at 27 places
+south  M5     463    x 5.340 to 253.836   0.528, and 0.576 at 95 places
+west   M4     119    y 5.388 to 73.692    0.576, and 0.624 at 7 places
 =====  =====  =====  ===================  ===========================
 
 The pins follow the order of the interface specification, section 9, with
@@ -69,18 +71,18 @@ pin of each group is placed as the following table shows.
 =====  ====================================================  =========
 edge   first pin of the group                                centre (um)
 =====  ====================================================  =========
-south  ``desc_valid`` (descriptor)                           x 5.388
-south  ``est_valid`` (estimates)                             x 43.164
-south  ``re_valid`` (REs)                                    x 119.388
-south  ``dec_valid`` (decisions)                             x 232.236
+south  ``desc_valid`` (descriptor)                           x 5.340
+south  ``est_valid`` (estimates)                             x 40.860
+south  ``re_valid`` (REs)                                    x 112.380
+south  ``dec_valid`` (decisions)                             x 218.364
 west   ``rst_n``                                             y 5.388
-west   ``clk``                                               y 6.060
-west   ``scan_en``, ``test_mode``                            y 6.732, 7.404
-west   ``scan_in[0]``, ``scan_out[0]``                       y 8.076, 18.636
-west   ``presetn``, ``pclk``                                 y 29.196, 29.868
-west   ``apb_sel``                                           y 30.492
-west   ``apb_addr[0]``, ``apb_wdata[0]``, ``apb_rdata[0]``   y 32.508, 40.428, 61.548
-west   ``apb_slverr`` (last)                                 y 83.388
+west   ``clk``                                               y 5.964
+west   ``scan_en``, ``test_mode``                            y 6.540, 7.116
+west   ``scan_in[0]``, ``scan_out[0]``                       y 7.692, 16.956
+west   ``presetn``, ``pclk``                                 y 26.220, 26.796
+west   ``apb_sel``                                           y 27.372
+west   ``apb_addr[0]``, ``apb_wdata[0]``, ``apb_rdata[0]``   y 29.100, 36.060, 54.588
+west   ``apb_slverr`` (last)                                 y 73.692
 =====  ====================================================  =========
 
 2.3 Supply
@@ -93,8 +95,8 @@ connects its grid to them from above.
 =====  ======  =====  =====================  ===================  ===========
 net    layer   count  left edges (um)        extent in y (um)     pitch (um)
 =====  ======  =====  =====================  ===================  ===========
-VSS    M9      13     x 6.28 + 21.6 k        1.071 to 171.729     21.6
-VDD    M9      13     x 8.68 + 21.6 k        1.071 to 171.729     21.6
+VSS    M9      12     x 6.28 + 21.6 k        1.071 to 162.009     21.6
+VDD    M9      12     x 8.68 + 21.6 k        1.071 to 162.009     21.6
 =====  ======  =====  =====================  ===================  ===========
 
 Below them, 8 M8 straps of each net run east to west, 1.600 um wide, VSS at
@@ -113,7 +115,7 @@ layer    inside the block                      parent
 =======  ====================================  ======================================
 M1-M7    cells, rails, signal routing, straps  blocked over the whole die
 M8       8 supply straps of each net           free outside the straps
-M9       13 supply pins of each net            free outside the pins
+M9       12 supply pins of each net            free outside the pins
 Pad      unused                                free
 =======  ====================================  ======================================
 
@@ -149,19 +151,20 @@ any port is in use.
 Port budgets count from the clock arrival at the block's register nearest
 the mean arrival (the reference register). The parent's registers on each
 interface must therefore be clocked at the block's clock pin arrival plus
-the insertion delay in the following table (views of run ``closure3``,
+the insertion delay in the following table (views of run ``release_1_1``,
 from an ideal edge at the pin, on-chip variation included).
 
 ======  ======================================================  ==============  ==============  ==============
 clock   reference register                                      SS (ps)         TT (ps)         FF (ps)
 ======  ======================================================  ==============  ==============  ==============
-clk     ``beat_group[2]_reg``                                   416.7 to 473.3  315.9 to 358.2  258.8 to 293.1
-pclk    ``u_apb_regs.status_desc_err_reg``                      63.8 to 76.6    49.0 to 58.2    40.7 to 48.1
+clk     ``u_lsfit.sum[22]_reg``                                 391.7 to 448.9  296.4 to 339.2  242.7 to 277.0
+pclk    ``reg_pres_thresh[9]_reg``                              61.3 to 73.3    46.5 to 55.0    38.2 to 44.8
 ======  ======================================================  ==============  ==============  ==============
 
 The lower figure is the early arrival, used for hold, and the higher one the
 late arrival, used for setup. With the assumed driver on the clock pin, the
-clock pins of ``clk`` spread from 358 ps (an SRAM) to 576 ps at SS.
+clock pins of ``clk`` spread from 317 ps (an SRAM) to 514 ps at SS, on
+the rising edge.
 
 Note that a parent timed with ideal clocks sees the model's clock pin moved
 early by the model's own insertion (OpenSTA's macro clock tree delay), so
@@ -203,37 +206,42 @@ section 3.2. For an input the parent's clock-to-pin delay must be at most
 the budget. For an output the parent's pin-to-register delay plus setup
 must be at most the budget. The minimum delay is 0 on every port, so hold
 at the pins is met inside the block. The budgets and the block's own worst
-slack of each group (views of run ``closure3``, setup at SS, hold at FF)
+slack of each group (views of run ``release_1_1``, setup at SS, hold at FF)
 are given in the following table.
 
 =============================  ======  ===========  =============  ============  ============  ============
 ports                          clock   budget (ps)  setup in (ps)  setup out     hold in (ps)  hold out
 =============================  ======  ===========  =============  ============  ============  ============
-``re_*``                       clk     376          26.05          41.78         11.83         109.67
-``desc_*``                     clk     518          77.86          50.47         6.38          130.04
-``est_*``                      clk     424          206.31         132.66        25.51         66.43
-``dec_*``                      clk     470          5.08           223.24        21.40         66.50
-``apb_*``                      pclk    5,000        4,211.58       4,704.11      12.46         60.33
-scan chains 0 to 14            clk     376.4        241.39         222.92        22.19         95.92
-scan chain 15                  pclk    4,000        5,789.05       5,803.84      43.84         68.33
+``re_*``                       clk     376          6.01           120.77        6.24          119.09
+``desc_*``                     clk     518          72.81          79.07         4.33          133.53
+``est_*``                      clk     424          164.49         138.45        28.35         51.49
+``dec_*``                      clk     470          33.99          165.34        8.63          72.21
+``apb_*``                      pclk    5,000        4,139.33       4,705.55      16.81         64.20
+scan chains 0 to 14            clk     376.4        249.33         255.81        23.02         79.04
+scan chain 15                  pclk    4,000        5,790.92       5,846.01      40.96         48.24
 =============================  ======  ===========  =============  ============  ============  ============
 
-The worst setup slack of the block, +2.48 ps from
-``u_corner_turn.position_prb_reg`` to ``u_lane_0.slope_term[58]_reg``, lies
-inside the block. The worst port path, from ``dec_ready`` to
-``dec_data[19]_reg``, has a slack of +5.08 ps. ``scan_en`` and
+The worst setup slack of the block, +1.90 ps from
+``u_lane_0.distance[33]_reg`` to ``u_lane_0.metric[46]_reg``, lies inside
+the block. The worst port path, from ``re_valid`` to ``re_pass[0]_reg``,
+has a slack of +6.01 ps in setup. The least input hold slack at FF is
++4.33 ps, on ``desc_valid``, so a parent whose launching register clocks
+earlier than the reference arrival of section 3.2 must make up the
+difference in its own wire. ``scan_en`` and
 ``test_mode`` are held low in functional mode. ``rst_n`` and ``presetn`` are bounded to
 their synchronizers by one period of each synchronizer's clock (941 ps or
-10 ns), and ``rst_n`` meets its bound with 366.88 ps to spare at SS.
+10 ns), and ``rst_n`` meets its bound with 398.09 ps to spare at SS.
 
 4.2 Drive and load
 ------------------
 
 The budgets assume a ``BUFx4_ASAP7_75t_L`` driving every input and 5 fF on
 every output. The timing models include the assumed driver's delay into
-the block's own wire behind each input pin, up to 29.3 ps at SS on
-``scan_in[14]`` in run ``signoff_pass``, so a parent that times its own
-driver into the pin counts that part twice.
+the block's own wire behind each input pin, up to 28.7 ps at SS on
+``scan_in[11]`` and 12.6 ps on the APB inputs (``make views-probes`` on
+the views of run ``release_1_1``: the arrival at each input's first cell
+with and without the driver), so a parent that times its own driver into
+the pin counts that part twice.
 
 4.3 Latency and flow control
 ----------------------------
@@ -270,15 +278,15 @@ following table shows.
 ===========  ======  ==============
 chains       clock   flops each
 ===========  ======  ==============
-0 to 7       clk     552
-8 to 14      clk     551
+0 and 1      clk     534
+2 to 14      clk     533
 15           pclk    170
 ===========  ======  ==============
 
-The chains hold all 8,443 flops. The scan flop (``SDFHx1_ASAP7_75t_L``) has
+The chains hold all 8,167 flops. The scan flop (``SDFHx1_ASAP7_75t_L``) has
 only an inverted output, so every link inverts and a chain of odd length
 returns the complement of what was shifted in. A shift of every chain
-through the final netlist passed in run ``closure3`` (616 shifts).
+through the final netlist passed in run ``release_1_1`` (598 shifts).
 
 ``scan_en`` shifts the chains and opens every clock gate. ``test_mode``
 takes each reset pin directly to its registers in place of the
@@ -286,8 +294,8 @@ synchronizers. Both must be low in functional mode.
 
 In scan shift mode both clocks run at 10 ns with ``scan_en`` and
 ``test_mode`` high, and every port's budget is 40% of its clock, 4,000 ps,
-both ways. Shift mode met setup with 5,137.3 ps and hold with 14.7 ps at SS
-and 3.7 ps at FF in run ``closure3``, and the worst hold path at FF is a
+both ways. Shift mode met setup with 5,139.3 ps and hold with 20.7 ps at SS
+and 3.3 ps at FF in run ``release_1_1``, and the worst hold path at FF is a
 scan link. Note that OpenSTA passes no clock edge through a clock gate
 whose test enable is held at 1, so a plain OpenSTA run of shift mode, such
 as the views' shift reports, leaves the registers behind clock gates
@@ -304,24 +312,29 @@ abstract and the SRAMs count at their Liberty power.
 =============================  ============  ==================================
 figure                         value         condition
 =============================  ============  ==================================
-total power                    37.28 mW      TT, workload, run ``closure3``
-of which the six SRAMs         13.16 mW      their Liberty power
-static IR drop, VDD            0.60%         fed at the 13 M9 pins of the rail
-static IR drop, VSS            0.60%         fed at the 13 M9 pins of the rail
+total power                    33.31 mW      TT, workload, run ``release_1_1``
+of which the six SRAMs         13.15 mW      their Liberty power
+of which the clock network     4.72 mW       the tree and the clock pins
+leakage                        0.96 mW       TT
+static IR drop, VDD            0.72%         fed at the 12 M9 pins of the rail
+static IR drop, VSS            0.53%         fed at the 12 M9 pins of the rail
 =============================  ============  ==================================
 
 The specification's limit of 3% per rail is shared between the levels of
-the chip, since their drops add. Fed at its pins, the block uses 0.60% of
-it (about 4.2 mV of 0.70 V), which leaves 2.40% on each rail for the
-parent's grid and the package.
+the chip, since their drops add. Fed at its pins, the block uses 0.72% of
+it on VDD (5.0 mV of 0.70 V) and 0.53% on VSS, which leaves 2.28% on VDD
+and 2.47% on VSS for the parent's grid and the package.
 
 7. Views
 ========
 
 ``make views`` writes the views from the final database into
 ``build/mud/views/`` (``BUILD`` sets the folder), and ``make views-check``
-times a parent that holds the macro by its abstract and slow model. The
-views are listed in the following table.
+times a parent that holds the macro by its abstract and one corner's model,
+at SS and at FF in sessions of their own. The abstract and the three
+timing models are also committed under ``views/`` as generated files, and
+the sign-off run checks that a build reproduces them. The views are listed
+in the following table.
 
 =====================================  ==================================================================
 file                                   contents
@@ -336,8 +349,8 @@ file                                   contents
 ``manifest.txt``                       every view with its size, the commit and the database
 =====================================  ==================================================================
 
-With the views of run ``closure3`` the parent read the block's own port
-slacks at SS within 3.7 ps in every group. A parent session should hold one
+With the views of run ``release_1_1`` the parent read the block's own port
+slacks within 1.91 ps at SS and within 2.56 ps at FF in every group. A parent session should hold one
 model of ``mud`` only, since with two loaded the parent linked either of
 them. The views leave the following out.
 

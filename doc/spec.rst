@@ -70,10 +70,13 @@ because such registers behind a closed gate would keep their power-up
 state. A gate in front of registers without a reset stays closed in reset,
 as the hold multiplexer that it replaces did. ``scan_en`` opens every gate
 for shifting. The lane, the corner-turn, the pilot datapath, the fit unit,
-the decision unit's sums and first-pass results and the descriptor's
-working copy have gates of their own, and each SRAM's clock is gated by its
-access enable inside ``mud_sram_256x128``, since the macro's Liberty
-charges every clock edge.
+and the decision unit's sums and first-pass results have gates of their
+own, and each SRAM's clock is gated by its access enable inside
+``mud_sram_256x128``, since the macro's Liberty charges every clock edge.
+The decision unit's four gates (two for the sums, two for the first-pass
+results) sit in front of registers without a reset, so they take no reset
+and stay closed in it. The descriptor's working copy keeps its hold
+multiplexer and has no gate.
 
 Scan uses 16 chains, 15 on ``clk`` and one on ``pclk``, so that no chain
 crosses a domain. The flow swaps the flops for scan flops and stitches the

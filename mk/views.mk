@@ -128,3 +128,39 @@ views-check-fault: $(CHECK_VIEWS)
 	@grep -q -E '^FAIL +\w+ +inp +hold ' $(FAULT)/FF/comparison_FF.txt || { \
 	    tail -n 20 $(FAULT)/FF/check.log; echo "no FAIL line for an input hold slack at FF"; exit 1; }
 	@echo "budget faults caught:"; grep -H '^FAIL' $(FAULT)/SS/comparison_SS.txt $(FAULT)/FF/comparison_FF.txt
+
+# -----------------------------------------------------------------------------
+# Figures for the integration notes
+# -----------------------------------------------------------------------------
+
+# At SS with the functional SDC view: the enable slack of every clock gate,
+# and each data input's arrival at its first cell with and without the
+# assumed input driver, whose difference is the driver's delay that the
+# timing models carry (loads left out in both)
+PROBES := $(VIEWS)/probes
+
+.PHONY: views-probes
+
+views-probes: $(VIEWS)/mud_func.sdc $(VIEWS)/mud_SS.spef $(call src,flow/views_probe.tcl) $(LOAD)
+	@rm -rf $(PROBES); mkdir -p $(PROBES)
+	grep -v '^set_load ' $(VIEWS)/mud_func.sdc > $(PROBES)/driven.sdc
+	grep -v -e '^set_load ' -e '^set_driving_cell ' $(VIEWS)/mud_func.sdc > $(PROBES)/undriven.sdc
+	@test $$(grep -c '^set_driving_cell ' $(PROBES)/driven.sdc) -gt 0 || { echo "no driving cell in $(VIEWS)/mud_func.sdc"; exit 1; }
+	PROBE=gates PROBE_SDC=$(VIEWS)/mud_func.sdc PROBE_OUT=$(PROBES)/gates.txt \
+	    $(ODB_TCL) flow/views_probe.tcl > $(PROBES)/gates.log 2>&1
+	PROBE=inputs PROBE_SDC=$(PROBES)/driven.sdc PROBE_OUT=$(PROBES)/driven.txt \
+	    $(ODB_TCL) flow/views_probe.tcl > $(PROBES)/driven.log 2>&1
+	PROBE=inputs PROBE_SDC=$(PROBES)/undriven.sdc PROBE_OUT=$(PROBES)/undriven.txt \
+	    $(ODB_TCL) flow/views_probe.tcl > $(PROBES)/undriven.log 2>&1
+	@echo "clock gate enables, worst setup slack at SS (ps), least first:"
+	@sort -k2 -g $(PROBES)/gates.txt | head -n 5
+	@grep -F 'u_decide.' $(PROBES)/gates.txt
+	@echo "input driver delay at SS (ps), largest and least:"
+	@join <(sort $(PROBES)/driven.txt) <(sort $(PROBES)/undriven.txt) \
+	    | awk '$$3 != $$5 { print "first pin differs for " $$1; bad = 1 } \
+	           { printf "%-24s %8.2f\n", $$1, $$2 - $$4 } END { exit bad }' \
+	    | sort -k2 -g -r > $(PROBES)/driver.txt
+	@test $$(wc -l < $(PROBES)/driver.txt) -eq $$(wc -l < $(PROBES)/driven.txt)
+	@cmp -s $(PROBES)/driven.txt.untimed $(PROBES)/undriven.txt.untimed || { echo "the two input sessions timed different inputs"; exit 1; }
+	@head -n 3 $(PROBES)/driver.txt; tail -n 1 $(PROBES)/driver.txt
+	@echo "inputs with no timed path: $$(tr '\n' ' ' < $(PROBES)/driven.txt.untimed)"

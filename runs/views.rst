@@ -10,16 +10,24 @@ Hand-off views of the sign-off run, parent check
 1. Setup
 ========
 
-The views were written from the final database and GDS of run ``closure3``
-(the third clean rebuild, ``runs/closure3.rst``) on 4 threads by
-``make views views-check views-check-fault``. The manifest names commit
-5737880 with a clean tree. That commit only emptied ``signoff/pending``
-after commit a05b24a, whose flow built the database. Every view came from
-one OpenROAD session at a time, and each Liberty model from a session with
-only its own corner loaded: the abstract and netlists (57 s), one
-extraction (101 s), a report session for each mode at SS and FF (101 to
-166 s each) and a model session for each of SS, TT and FF (229 to 232 s
-each), 23 minutes in all. The parent check took 15 s.
+The views were written from the final database and GDS of run
+``release_1_1`` (the release build of release 1.1, ``runs/release_1_1.rst``)
+by the views step of its ``make signoff`` invocation, which runs ``make
+views views-check views-check-fault`` on the default six threads. The
+manifest names commit 7c88c85 with a clean tree. Every view came from one
+OpenROAD session at a time, and each Liberty model from a session with only
+its own corner loaded: the abstract and netlists (28 s), one extraction
+(38 s), a report session for each mode at SS and FF (63 to 83 s each) and a
+model session for each of SS, TT and FF (98 to 123 s each), 11.5 minutes in
+all. The parent check took 23 s at the two corners.
+
+The abstract (``mud.lef``) and the three timing models are committed under
+``views/`` as generated files from run ``closure6``, which built the same
+RTL and flow, and the sign-off run's ``rebuilt`` check compares them with
+the ones that the release build wrote. The release build's four files are
+byte for byte the committed ones. Of its other views, only the SPEF (its
+date) and the SDC views (the commit named in their header) differ from
+those of ``closure6``.
 
 The views were first built on the layout of run ``signoff_pass``, where
 the parent check was brought up. Section 2 gives the faults found on the
@@ -96,87 +104,114 @@ block's own slack                                   28.05        40.49         3
 3. Views
 ========
 
-The manifest of run ``closure3`` lists the views and their sizes, given in
-the following table.
+The manifest of run ``release_1_1`` lists the views and their sizes, given
+in the following table.
 
-=====================================  ===============  ====================================================
-file                                   bytes            contents
-=====================================  ===============  ====================================================
-``mud.gds``                            168,135,818      layout as the flow streams it
-``mud.lef``                            89,119           abstract
-``mud.v``                              10,315,823       final netlist
-``mud_power.v``                        13,073,657       final netlist with supply pins
-``mud_SS.spef``, TT, FF                151,072,793      flow extraction, identical at the three corners
-                                       each
-``mud_func_SS.lib``                    460,461          functional timing model at SS
-``mud_func_TT.lib``                    459,936          functional timing model at TT
-``mud_func_FF.lib``                    459,712          functional timing model at FF
-``mud_func.sdc``                       238,171          functional constraints as sign-off reads them
-``mud_shift.sdc``                      242,947          shift constraints as sign-off reads them
-``mud_MODE_CORNER_*.rpt``              1,308 to 11,525  setup, hold, ports and clocks, 16 files
-=====================================  ===============  ====================================================
+=====================================  =================  ====================================================
+file                                   bytes              contents
+=====================================  =================  ====================================================
+``mud.gds``                            142,988,022        layout as the flow streams it
+``mud.lef``                            89,065             abstract, committed as ``views/mud.lef``
+``mud.v``                              8,909,563          final netlist
+``mud_power.v``                        11,246,803         final netlist with supply pins
+``mud_SS.spef``, TT, FF                126,846,917 each   flow extraction, identical at the three corners
+``mud_func_SS.lib``                    460,599            functional timing model at SS, committed
+``mud_func_TT.lib``                    460,038            functional timing model at TT, committed
+``mud_func_FF.lib``                    459,716            functional timing model at FF, committed
+``mud_func.sdc``                       238,907            functional constraints as sign-off reads them
+``mud_shift.sdc``                      240,701            shift constraints as sign-off reads them
+``mud_MODE_CORNER_*.rpt``              1,300 to 12,287    setup, hold, ports and clocks, 16 files
+=====================================  =================  ====================================================
 
-The block's own reports equal sign-off's slacks of run ``closure3`` in
+The abstract script wrote::
+
+    abstract_lef.py: 463 pins on M5 south, 119 on M4 west, 24 power pin shapes,
+        16 strap obstructions, M1 M2 M3 M4 M5 M6 M7 blocked over 259.20 by 163.08 um
+
+The block's own reports equal sign-off's slacks of run ``release_1_1`` in
 functional mode::
 
-    func SS   worst slack max 2.48     worst slack min 14.74
-    func FF   worst slack max 192.21   worst slack min 3.73
+    func SS   worst slack max 1.90     worst slack min 20.68
+    func FF   worst slack max 219.03   worst slack min 3.27
 
-The SS model session read +2.78 ps and +15.80 ps, 0.3 ps and 1.1 ps better
-than the block, because it drops the driving cell of the clock pins. The
-fast model carries the fast delays: the clock-to-output arc of
-``dec_valid`` starts at 396 ps in the FF model against 655 ps at SS
-(checked on the first clean rebuild's views, which the same scripts wrote).
+The model sessions read the following worst slacks, in ps, and derated the
+delays as shown. They drop the driving cell of the clock pins, so the SS
+model reads the block within a fraction of a picosecond, and the FF model
+reads hold 0.53 ps worse than the block.
+
+======  ==========  ==========  ============  ===========
+corner  setup (ps)  hold (ps)   cell delays   net delays
+======  ==========  ==========  ============  ===========
+SS      1.90        20.87       285,174       173,193
+TT      158.18      13.15       285,174       173,193
+FF      221.73      2.74        303,920       173,193
+======  ==========  ==========  ============  ===========
 
 4. Parent check
 ===============
 
-``make views-check`` read the technology LEF, ``mud.lef`` and both models in
-a fresh session, linked a parent that wires every port of one ``mud``
-instance to its own port, and timed it at SS under the budgets of the
-functional constraints, each moved by the reference registers' arrival in
-the model's header. The comparison with the block's own port slacks at SS
-is given in the following table (setup, and hold on the inputs).
+``make views-check`` read the technology LEF, ``mud.lef`` and one corner's
+model in a fresh session for each of SS and FF, linked a parent that wires
+every port of one ``mud`` instance to its own port, and timed it under the
+budgets of the functional constraints, each moved by the reference
+registers' arrival in the model's header. The comparison with the block's
+own port slacks at the same corner is given in the following table (setup,
+and hold on the inputs), in ps.
 
-==========  ===  ======  ==========  ===========  ==========
-group       dir  check   block (ps)  parent (ps)  difference
-==========  ===  ======  ==========  ===========  ==========
-re          in   setup   26.05       28.21        +2.16
-re          in   hold    41.81       44.86        +3.05
-re          out  setup   41.78       42.50        +0.72
-desc        in   setup   77.86       80.02        +2.16
-desc        in   hold    48.13       50.30        +2.17
-desc        out  setup   50.47       51.17        +0.70
-est         in   setup   206.31      208.48       +2.17
-est         in   hold    61.61       65.25        +3.64
-est         out  setup   132.66      133.30       +0.64
-dec         in   setup   5.08        7.24         +2.16
-dec         in   hold    87.14       90.59        +3.45
-dec         out  setup   223.24      223.97       +0.73
-apb         in   setup   4,211.58    4,213.38     +1.80
-apb         in   hold    40.58       43.68        +3.10
-apb         out  setup   4,704.11    4,704.75     +0.64
-scan_clk    in   setup   241.39      243.55       +2.16
-scan_clk    in   hold    17.42       19.88        +2.46
-scan_clk    out  setup   222.92      223.54       +0.62
-scan_pclk   in   setup   5,789.05    5,790.86     +1.81
-scan_pclk   in   hold    106.33      108.67       +2.34
-scan_pclk   out  setup   5,803.84    5,804.54     +0.70
-==========  ===  ======  ==========  ===========  ==========
+==========  ===  ======  ==========  ==========  ==========  ==========  ==========  ==========
+group       dir  check   block, SS   parent, SS  difference  block, FF   parent, FF  difference
+==========  ===  ======  ==========  ==========  ==========  ==========  ==========  ==========
+re          in   setup   6.01        7.91        +1.90       253.89      256.45      +2.56
+re          in   hold    39.03       41.32       +2.29       6.24        4.65        -1.59
+re          out  setup   120.77      121.75      +0.98       311.45      310.19      -1.26
+desc        in   setup   72.81       74.71       +1.90       225.47      228.03      +2.56
+desc        in   hold    43.37       45.65       +2.28       4.33        2.74        -1.59
+desc        out  setup   79.07       80.03       +0.96       219.03      217.76      -1.27
+est         in   setup   164.49      166.39      +1.90       322.75      325.31      +2.56
+est         in   hold    75.82       78.10       +2.28       28.35       26.76       -1.59
+est         out  setup   138.45      139.44      +0.99       312.51      311.29      -1.22
+dec         in   setup   33.99       35.90       +1.91       222.06      224.62      +2.56
+dec         in   hold    42.18       44.46       +2.28       8.63        7.04        -1.59
+dec         out  setup   165.34      166.29      +0.95       302.22      300.95      -1.27
+apb         in   setup   4139.33     4141.05     +1.72       4555.89     4556.76     +0.87
+apb         in   hold    46.02       47.74       +1.72       16.81       17.45       +0.64
+apb         out  setup   4705.55     4706.23     +0.68       4828.98     4829.31     +0.33
+scan_clk    in   setup   249.33      251.23      +1.90       391.30      393.86      +2.56
+scan_clk    in   hold    53.01       55.29       +2.28       23.02       21.43       -1.59
+scan_clk    out  setup   255.81      256.73      +0.92       376.18      374.92      -1.26
+scan_pclk   in   setup   5790.92     5792.63     +1.71       5884.11     5884.98     +0.87
+scan_pclk   in   hold    100.67      102.38      +1.71       40.96       41.60       +0.64
+scan_pclk   out  setup   5846.01     5846.66     +0.65       5907.22     5907.55     +0.33
+==========  ===  ======  ==========  ==========  ==========  ==========  ==========  ==========
 
-Every group agrees within the check's 5 ps. The largest difference is
-3.64 ps, in the hold of the ``est`` inputs. The parent reads 1.8 to 3.6 ps
-more on the inputs because the block's SDC drives its clock pins with a
-``BUFx4_ASAP7_75t_L`` (24.5 ps late, 21.1 ps early at SS), which the
-derates spread between the reference register and the capturing register
-with no common-path credit, and the model leaves that driver out.
+Every group agrees within the check's 5 ps at both corners::
+
+    VIEWS PASS SS (21 slacks compared, 0 over 5.0 ps apart)
+    VIEWS PASS FF (21 slacks compared, 0 over 5.0 ps apart)
+
+At SS the parent reads every ``clk`` slack 1.90 ps and every ``pclk`` slack
+1.72 ps high on the inputs, because the block's SDC drives its clock pins
+with a ``BUFx4_ASAP7_75t_L`` that the derates spread between the reference
+register and the capturing register with no common-path credit, and the
+model leaves that driver out. At FF it reads the ``clk`` input hold slacks
+1.59 ps low and the output setup slacks about 1.27 ps low, against its own
+FF reports, which choose their reference registers at FF where the SDC view
+counts from those chosen at SS.
 
 ``make views-check-fault`` raised the RE budget of a copy of the functional
-constraints from 376 to 386 ps, and the check failed as it should::
+constraints from 376 to 386 ps at SS, and the minimum input delay of every
+interface from 0 to 10 ps at FF. Both checks failed as they should::
 
-    budget fault caught:
-    FAIL  re         inp  setup         26.05        18.21      -7.84
-    FAIL  re         out  setup         41.78        32.50      -9.28
+    budget faults caught:
+    SS  FAIL  re         inp  setup          6.01        -2.09      -8.10
+    SS  FAIL  re         out  setup        120.77       111.75      -9.02
+    FF  FAIL  re         inp  hold           6.24        14.65      +8.41
+    FF  FAIL  desc       inp  hold           4.33        12.74      +8.41
+    FF  FAIL  est        inp  hold          28.35        36.76      +8.41
+    FF  FAIL  dec        inp  hold           8.63        17.04      +8.41
+    FF  FAIL  apb        inp  hold          16.81        27.45     +10.64
+    FF  FAIL  scan_clk   inp  hold          23.02        31.43      +8.41
+    FF  FAIL  scan_pclk  inp  hold          40.96        51.60     +10.64
 
 The abstract script and the SDF derating stop on a bad input too. This was
 tried on the views of run ``signoff_pass`` and not repeated since. Given a
@@ -193,8 +228,8 @@ wrote::
 - Output hold is not compared, since the model's clock-to-output arcs hold
   the latest arrival only. The resets are not compared either: their bound
   ends on synchronizer pins that the parent cannot name.
-- The fast and typical models were loaded but not timed in a parent, and
-  the parent has no wires of its own.
+- The TT model is not timed in a parent, and the parent has no wires of its
+  own.
 - The abstract was loaded, not placed or routed against in a parent. The
   GDS is the flow's streamed file, copied, and was not checked again.
 - ``mud_func.sdc`` was read back by each model session, less the clock
@@ -202,9 +237,8 @@ wrote::
   back. Both anchor their port delays at the SS reference registers.
 - The shift reports leave the registers behind clock gates untimed (OpenSTA
   passes no edge through a gate whose test enable is held at 1), so their
-  hold figures (+21.10 ps at SS, +6.50 ps at FF in run ``closure3``) are
-  not sign-off's (+14.7 ps at SS, +3.7 ps at FF).
-- The views of run ``closure3`` come from the database that passed its
-  sign-off run, but the parent check compares SS only.
-- LEF and Liberty are not committed, so sign-off's ``rebuilt`` check has
-  nothing to compare.
+  hold figures (+30.12 ps at SS, +8.49 ps at FF) are not sign-off's (+20.7 ps at SS, +3.3 ps at
+  FF).
+- The abstract script and the SDF derating were last shown to stop on a bad
+  input on the views of run ``signoff_pass`` (section 4), and this was not
+  repeated on release 1.1.
