@@ -10,7 +10,8 @@ eridanus-mud flow runs
 1. Runs
 =======
 
-The flow runs on 8 threads from ``make`` (detailed route on 12), each stage
+The flow runs on 6 threads from ``make`` (8 before run ``closure6``;
+detailed route on 12), each stage
 writing its database under ``build/mud/``. The following table lists the
 runs so far. Timing is setup at SS and hold at FF with the SDC's derates,
 with ideal clocks at placement and propagated ones after the tree. The
@@ -143,6 +144,30 @@ figures on extracted parasitics.
      - not read
      - not run
      - 17,946
+   * - ``closure5``
+     - 5_3_eco, stopped
+     - -21.7
+     - not read
+     - -2.7
+     - not read
+     - 0 (route)
+     - 18,483
+   * - ``closure6``
+     - 6_final, GDS, full sign-off (PASS)
+     - +1.9
+     - 0
+     - +3.3
+     - 0 (global route)
+     - 0
+     - 18,544
+   * - ``release_1_1``
+     - 6_final, GDS, ``make signoff`` (PASS), release bars (PASS)
+     - +1.9
+     - 0
+     - +3.3
+     - 0 (global route)
+     - 0
+     - 18,544
 
 2. Records
 ==========
@@ -188,3 +213,11 @@ figures on extracted parasitics.
   re-sized outline.
 - ``grt_calibration.rst`` and ``views_ff.rst``: the M7 capacitance of the
   global route estimate, and the FF timing model with its parent check.
+- ``closure5.rst``: the second round's RTL with the decision and descriptor
+  clock gates from a fresh clone, stopped after the ECO on the descriptor
+  gate's late branch.
+- ``closure6.rst``: the frozen release 1.1 RTL from a fresh clone, with the
+  own checks, views and sign-off run side by side (SIGNOFF PASS).
+- ``release_1_1.rst``: release 1.1, one ``make signoff`` from a fresh clone
+  of the release commit, its reproduction of ``closure6``, and the verdicts
+  of the sign-off run and of the run with the release bars.

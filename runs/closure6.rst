@@ -79,9 +79,10 @@ target (at most 9,770 um2), which is missed by 197.5 um2. Against
 while hold buffers grew by 45.5 um2. The final layout reads 44.83%
 utilization (``check-final``), against 46%, and 16.75% SLVT.
 
-The picture is ``closure6.png``. The SRAMs stand in one row from the west
-edge, and the free area lies in the north-east corner, where no unit has a
-reason to be.
+The picture is ``release_1_1.png``, since the release build repeated this
+layout exactly and drew the same picture. The SRAMs stand in one row from
+the west edge, and the free area lies in the north-east corner, where no
+unit has a reason to be.
 
 4. Views
 ========
@@ -158,6 +159,7 @@ does not see these nets' load, and the margin is 1.5 ps.
 ===========
 
 - The release run: one ``make signoff`` from a fresh clone with
-  ``--record``, then ``--release``.
+  ``--record``, then ``--release``. It was made later as run
+  ``release_1_1`` (``runs/release_1_1.rst``).
 - The assertions that findings A16, A26 and A29 of the design review ask
   for, which the RTL freeze holds back.

@@ -8,7 +8,7 @@ estimate per PRB, streams the estimates out, and decides per PRB whether
 each candidate is present and which modulation it uses. It holds six
 256x128 SRAMs and an APB3 register port on its own clock.
 
-![Routed layout of mud, release 1.0 (run closure3), signed off](runs/closure3.png)
+![Routed layout of mud, release 1.1 (run release_1_1), signed off](runs/release_1_1.png)
 
 The specification is in `doc/`: the design (`spec.rst`), the ports,
 protocols and registers (`interface.rst`), the bit-exact algorithm
@@ -19,11 +19,15 @@ protocols and registers (`interface.rst`), the bit-exact algorithm
 | release | commit | state | record |
 |---|---|---|---|
 | 1.0 | 5737880 | signed off, `SIGNOFF PASS` with and without the release bars | `runs/release.rst`, `runs/closure3.rst` |
-| 1.1 | not yet | area recovery at unchanged function and timing, RTL frozen at f562db8, not signed off | `runs/area.rst`, `runs/closure4.rst`, `runs/closure5.rst`, `runs/closure6.rst` |
+| 1.1 | 7c88c85 | signed off, `SIGNOFF PASS` with and without the release bars; area target missed (13.3% of 15%), listed as pending | `runs/release_1_1.rst`, `runs/closure6.rst`, `runs/area.rst` |
 
-Release 1.0 rebuilds from its own commit: `git checkout 5737880`, an empty
-`build/` folder, then `make signoff SIGNOFF_FLAGS=--record` (about four
-hours on 8 threads), which gives the figures of run `closure3` below.
+Each release rebuilds from its own commit: `git checkout` the commit, an
+empty `build/` folder, then `make signoff SIGNOFF_FLAGS=--record`. Release
+1.0 takes about four hours on 8 threads and gives the figures of run
+`closure3`; release 1.1 takes about three and a half hours at the default
+of six threads and gives those of run `release_1_1`. Every figure below
+names its run: release 1.1's come from the build of commit 7c88c85 and
+release 1.0's from that of commit 5737880.
 
 ## Outline and RTL freeze
 
@@ -40,59 +44,56 @@ locked die area goal of 47,600 um2 stays.
 
 ## Status
 
-Release 1.0 (commit 5737880) is the released and signed-off design. Its
-figures are in the first table below, from run `closure3`.
+Release 1.1 is the released design: commit 7c88c85, built as run
+`release_1_1` (`runs/release_1_1.rst`). It signs off, but misses the area
+target that it was made for, which stays open in `signoff/pending` (see
+below). Its figures in this README come from that run, whose final layout
+is byte for byte the one of run `closure6` (commit f562db8). From a fresh
+clone of 7c88c85 with an empty `build/` folder, one `make signoff
+SIGNOFF_FLAGS=--record` ended with
 
-Release 1.1 is not signed off. Its figures come from these runs:
-`closure4` (commit 995cfe4, first round, fresh clone, `make final`),
-`r3_base`, `r3_abc_units`, `r3_row` and `r3_keep` (to placement, commit
-988ff3b with the trial named), `closure5` (commit a61617a, fresh clone,
-stopped after its ECO) and `closure6` (commit f562db8, fresh clone, the
-frozen RTL). What is closed for release 1.1:
+`SIGNOFF PASS mud: 29 passed; not applicable: frozen, antenna, levels, faults, record`
+
+and every own check passed. The run with the release bars on the same
+database, `signoff run signoff/mud.toml --release` with its own output
+folder, ended with
+
+`SIGNOFF PASS mud: 30 passed; not applicable: frozen, antenna, levels, faults`
+
+Closed in release 1.1:
 - Diagnosis of where the area goes, by unit and function (`runs/area.rst`,
   sections 1 and 2), and the synthesis mapping trials, judged at placement
   (sections 3 and 11.2): none beat the release script.
 - Three rounds of recovery (sections 4 to 9 and 11). The flat netlist
-  falls from 10,092 to 8,432 um2 of standard cells (-16.4%, run
-  `closure6`) and from 81,733 to 66,298 cells, with every case bit-exact,
-  36,119 cycles per subframe and the 16-cycle decision latency.
+  falls from 10,092 to 8,432 um2 of standard cells (-16.4%) and from
+  81,733 to 66,298 cells, with every case bit-exact, 36,119 cycles per
+  subframe and the 16-cycle decision latency.
 - Range cases for every narrowed width (`make range-cases`, run by CI), a
   case that catches the penalty rounding mutant, and the mutant proofs
   named by their change, run again on the frozen RTL's units
   (`formal/README.rst`).
-- Reviews with no part in the changes: findings A1 to A12 (first round),
-  A13 to A21 (second round) and A22 to A31 (third round) in
-  `doc/design_review.rst`. No functional fault was found. Finding A23 (the
-  descriptor's gated branch) was confirmed at global route of `closure5`
-  and removed from the RTL.
+- Reviews with no part in the changes: findings A1 to A31 in
+  `doc/design_review.rst`, with their covering runs and the rows still open
+  (section 5). No functional fault was found. Finding A23 (the
+  descriptor's gated branch) was confirmed at global route of run
+  `closure5` and removed from the RTL.
 - Synthesis keeps every register and its encoding, so the rtl check pairs
   every register by name (`runs/area.rst`, section 11.3).
-- Floorplan: the outline, and the SRAMs in one row from the west edge,
-  3.9% less wire at placement (run `r3_row`).
+- The outline and floorplan: a core of 257.04 um by 160.92 um, and the
+  SRAMs in one row along the north edge (`doc/spec.rst`, section 5).
 - Global route takes M7 at its extracted capacitance
   (`runs/grt_calibration.rst`), and the views' parent check times the FF
   model in a session of its own (`runs/views_ff.rst`).
-- The LEF and Liberty headers name no commit or path, so committed views
-  can equal rebuilt ones, and `make signoff` builds the views ahead of the
-  sign-off run.
+- The LEF and the three Liberty models are committed under `views/` as
+  generated files, and the release build reproduced them (`rebuilt` check).
+- The views and the integration notes are renewed (`runs/views.rst`,
+  `doc/integration.rst`).
 
-Run `closure6` is the candidate for release 1.1. Its final layout meets
-setup (+1.90 ps at SS) and hold (+3.27 ps at FF) after one ECO pass, with
-9,967.5 um2 of standard cells without taps (13.3% below release 1.0),
-44.83% utilization and 16.75% SLVT (`runs/closure6.rst`). Its LEF and
-Liberty models are committed under `views/`, as generated files, with
-`[[rebuilt]]` entries. Its sign-off run, beside the own checks and not one
-`make signoff`, gave
-`SIGNOFF PASS mud: 28 passed; not applicable: frozen, antenna, rebuilt,
-levels, faults, record`, with `--record`, so `runs/signoff.csv` holds its
-figures. Every own check passed once `check-final` took the new macro row
-(section 5 of the record).
+The following table compares release 1.0 with release 1.1, each figure
+from the sign-off run of the run named, the standard-cell area from `make
+census`, and utilization and SLVT share from `check-final`.
 
-The following table compares release 1.0 with the release 1.1
-candidate, each figure from the sign-off run or `check-final` of the run
-named.
-
-| figure | release 1.0 (`closure3`) | candidate 1.1 (`closure6`) |
+| figure | release 1.0 (`closure3`, commit 5737880) | release 1.1 (`release_1_1`, commit 7c88c85) |
 |---|---|---|
 | cells at synthesis, as sign-off counts them | 81,727 | 66,292 |
 | standard cells without taps | 11,497 um2 | 9,967.5 um2 (-13.3%) |
@@ -100,22 +101,19 @@ named.
 | utilization | 43.08% | 44.83% |
 | power at TT on the workload (estimate) | 37.28 mW | 33.31 mW |
 | setup at SS / hold at FF | +2.48 / +3.73 ps | +1.90 / +3.27 ps |
-| worst slew | 0.3161 ns | 0.3185 ns |
+| worst slew (limit 0.32 ns) | 0.3161 ns | 0.3185 ns |
 | SLVT share | 23.65% | 16.75% |
 
-Open for release 1.1:
-- The area target of 9,770 um2 of standard cells at sign-off. Three
-  rounds of recovery were made, and the best final layout (run `closure6`)
-  reads 9,967.5 um2, 197.5 um2 over. What limits it: flops are 30% of the
-  area and the algorithm needs them (section 2 of `runs/area.rst`); the
-  lane's second round waits for a test that the locked bench can run
-  (section 9.3); mapping moves by about 30 um2 between runs of the same
-  logic; and the clock tree, timing repair and hold buffers add about 640
-  um2 between placement and sign-off. `signoff/pending` lists the target.
-- The release run: one `make signoff SIGNOFF_FLAGS=--record` from a fresh
-  clone at the default of six threads, which must reproduce the committed
-  views, then `signoff run signoff/mud.toml --release` with its own output
-  folder.
+Open in release 1.1:
+- The area target of at most 9,770 um2 of standard cells at sign-off (15%
+  below release 1.0). Three rounds of recovery were made, and the release
+  reads 9,967.5 um2, 197.5 um2 over (13.3% below release 1.0). What limits
+  it: flops are 30% of the area and the algorithm needs them (section 2 of
+  `runs/area.rst`); the lane's second round waits for a test that the
+  locked bench can run (section 9.3); mapping moves by about 30 um2 between
+  runs of the same logic; and the clock tree, timing repair and hold
+  buffers add about 640 um2 between placement and sign-off.
+  `signoff/pending` lists the target.
 - Findings of the reviews still to be covered by a change of the RTL,
   which the freeze holds back: an exact square assertion in the despreader
   (A16), an assertion that a decision reads its own PRB's first-pass
@@ -123,15 +121,25 @@ Open for release 1.1:
   bench can start from a random state (A29).
 - The penalty rounding mutant survives the bench's twelve runs, which are
   locked for this release; the range case `penalty` kills it (A14).
-- `doc/integration.rst` and `runs/views.rst` still give release 1.0's
-  views and figures; they are renewed with the release run.
 - The global route estimate still reads the pilot write-data nets in the
   SRAM channels about 1.35 times lighter in wire capacitance than the
   extraction, so repair before detailed route does not see them; the worst
-  ends 1.5 ps under the slew limit (`runs/closure6.rst`, section 6).
+  slew ends 1.5 ps under the limit (`runs/closure6.rst`, section 6).
 - The north-east corner of the core is empty: at 46% utilization and a
   placement density of 0.55, about a third of the free area stays empty
   wherever the macros stand (`runs/area.rst`, section 11.4).
+
+Known limits of the release 1.1 sign-off, besides those of release 1.0
+below that still hold (DRC windows, LVS without a device deck, IR drop fed
+at the M9 pins, power and IR as estimates):
+- Margins are small: setup +1.90 ps at SS, hold +3.27 ps at FF on a scan
+  link, worst slew 1.5 ps under its limit, and port register skew 0.0376 ns
+  at SS against 0.0471 ns.
+- The rtl check passed with 7,728 of 8,213 registers' next states proved
+  equal to the RTL, so the other 485 are not proved register by register
+  (every output, clock, reset and SRAM input is). `make lockstep` compares
+  the final netlist's outputs with the RTL's beside it.
+
 ### Release 1.0, run `closure3`
 
 | target | specification | measured | run |
@@ -229,6 +237,7 @@ runs `signoff run --early` on the placed database. Other targets:
 | `make census` | the final layout's standard-cell area by kind of cell (logic, flops, tree, hold and repair buffers, taps), the figure of the area target |
 | `make check-layout-fault`, `check-final-fault`, `scan-flush-fault`, `xcheck-fault`, `lockstep-fault` | show that each own check fails on a spoiled input |
 | `make views` | the hand-off views of the final layout under `build/mud/views/` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC, timing reports, manifest); also run by `make signoff` |
+| `make views-probes` | figures for the integration notes from the views at SS: the enable slack of every clock gate and the assumed input driver's delay |
 | `make views-check`, `views-check-fault` | a parent that holds the macro by its LEF and one corner's model reads the block's own port slacks, at SS and at FF in sessions of their own; the fault target shows each comparison failing on a changed budget |
 | `make -k formal` | the equivalence proofs of the surviving mutants, named by their change (`formal/README.rst`); `corner-turn-gate`, `despread-valid` and `despread-align` do not finish |
 | `make range-cases` | the bench on the cases that drive the narrowed widths and the penalty rounding to their bounds (also run by `make ci`) |
