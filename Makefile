@@ -285,14 +285,22 @@ early: $(BUILD)/3_2_scan.odb
 # Range cases
 # -----------------------------------------------------------------------------
 
+# A run passes when its last line before Verilator's own report (lines that
+# start with '- ') is BENCH PASS and no failure shows anywhere in its log
+bench_passed = [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|Assertion failed|%Error' $$log
+
 # Cases that drive the narrowed datapath widths to their bounds, run on the
 # bench beside its own twelve runs, each as TEST:CASE:SEED. Verilator's
 # report after the finish, whose lines start with '- ', is not read.
 # Stalls on the workload case with seed 3 queues a decision behind the output
 # register four times while dec_ready is low. The seed is chosen for that,
 # because the locked stalls run never queues one.
+# Framing on the closing case inverts re_last on the beat right after a PRB's
+# last beat in the final pass. It runs without source stalls, because a PRB
+# close recorded one edge late shows only when that beat follows at once, as
+# it does with two lanes.
 RANGE_RUNS  := corners:extremes:1 stalls:extremes:7 corners:limits:1 corners:presence:1 corners:penalty:1 \
-               stalls:workload:3
+               stalls:workload:3 framing:closing:1
 RANGE_BENCH := build/range-bench
 RTL_FILES   := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 VERILATOR   ?= verilator
@@ -308,7 +316,7 @@ range-cases:
 	for run in $(RANGE_RUNS); do \
 	    IFS=: read -r test case seed <<< "$$run"; log=$(RANGE_BENCH)/$$test.$$case.log; \
 	    $(RANGE_BENCH)/obj/bench +test=$$test +case=$$case +seed=$$seed +period_ns=0.941 > $$log 2>&1; \
-	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|Assertion failed|%Error' $$log; then \
+	    if $(bench_passed); then \
 	        echo "$$test $$case: BENCH PASS"; \
 	    else \
 	        tail -n 5 $$log; echo "$$test $$case: failed, see $$log"; status=1; \
@@ -357,7 +365,7 @@ random-start:
 	    IFS=: read -r test seed start <<< "$$run"; log=$(RANDOM_BENCH)/$$test.$$start.log; \
 	    $(RANDOM_BENCH)/obj/bench +test=$$test +seed=$$seed +verilator+rand+reset+2 +verilator+seed+$$start \
 	        +period_ns=0.941 > $$log 2>&1; \
-	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|Assertion failed|%Error' $$log; then \
+	    if $(bench_passed); then \
 	        echo "$$test seed $$seed start $$start: BENCH PASS"; \
 	    else \
 	        tail -n 5 $$log; echo "$$test seed $$seed start $$start: failed, see $$log"; status=1; \
@@ -377,6 +385,7 @@ include mk/netlist.mk
 include mk/layout.mk
 include mk/views.mk
 include mk/formal.mk
+include mk/lanes.mk
 
 # -----------------------------------------------------------------------------
 # Lockstep from an unknown start
@@ -444,4 +453,4 @@ signoff: $(BUILD)/6_final.gds
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci: model-test cases-check verify range-cases random-start ci-place early
+ci: model-test cases-check verify range-cases lanes2 random-start ci-place early

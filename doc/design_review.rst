@@ -926,7 +926,7 @@ that settled the other questions (severity none).
      - low
      - State the one-lane condition in the record. A two-lane build is
        needed before a later edit of these enables can be tested.
-     - two-lane bench build, not made (as row A26)
+     - ``make lanes2``, every run, and framing on case ``closing``
    * - A37
      - Do the enables arrive late (row A31)? None is formed from a pin.
        ``u_close_gate`` decodes ``prb_close`` from five beat fields, which
@@ -1064,7 +1064,8 @@ The review left the following out.
   not run.
 - The netlist simulations (scan flush, reset X check and lockstep), and any
   four-state simulation of the RTL.
-- A build with two lanes, which the bench does not make (rows A26 and A36).
+- A build with two lanes, which the bench did not make then (rows A26 and
+  A36). ``make lanes2`` makes it now.
 - Power, both the saving of the record and the cost of the 21 gates and
   their hold buffers.
 - The early-close runs of the record, which were read and judged but not
@@ -1293,7 +1294,16 @@ A35         run ``stalls`` on case ``workload`` with seed 3, in the extra
             decisions in the queue, because the next block's first decision
             comes about 340 cycles after a block's pair and the sink raises
             ``dec_ready`` in at least a quarter of the cycles
-A36         open: the bench builds no second lane
+A36         ``make lanes2`` builds the bench with two lanes and passes the
+            twelve runs and the range runs. With the enable of ``g_close[1]``
+            one edge late every run fails on the next block's PRB field. With
+            that of ``g_close[0]`` one edge late only framing on the new case
+            ``closing`` fails, on the frame error bit of the PRB before the
+            flipped ``re_last``, because no other case ends a frame in the beat
+            after a PRB's close. With one lane both faults pass every run, as
+            the row says. The ``u_result_gate`` enable without the PRB term
+            fails all twelve two-lane runs on the decision check even with the
+            row A26 assertions removed
 A37         ``power_closure``: the lane's main gate enable, on a path from the
             core reset synchronizer, read -23.76 ps after the tree and was
             mended by global route; setup passes at sign-off in both modes

@@ -351,8 +351,8 @@ candidate 1 runs during the first data pass.
 
 One lane takes one beat every two cycles in a data pass, so the subframe
 takes about 36,100 cycles, within the one-lane ceiling of 36,500 that the
-requirements' doubled data pass allows. The testbench measures 19,317 cycles
-with two lanes and 36,119 with one. The design is built with one lane
+requirements' doubled data pass allows. The testbench measures 19,318 cycles
+with two lanes (``make lanes2``) and 36,119 with one. The design is built with one lane
 (``LANES = 1``), because trial synthesis gave 92,000 cells with one lane and
 129,700 with two, against a first plan of 48,000. Release 1.0 took 81,733
 cells in the flat netlist. The planned size of release 1.1 is about 66,000

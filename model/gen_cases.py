@@ -652,6 +652,36 @@ def case_penalty():
     return subframes
 
 
+def flip_after_close(subframe, prb):
+    """Inverts re_last on the beat that follows the close of a PRB in the final data pass."""
+    count = subframe.descriptor.count
+    passes = max(1, len(mm.run_subframe(subframe).candidates))
+    final_start = mm.pilot_beat_count(count) + (passes - 1) * mm.data_beat_count(count)
+    closing = final_start + 168 * (prb // 2) + 12 * (mm.SYMBOLS - 1) + 4 * (prb % 2 + 1) + mm.ANTENNAS - 1
+    subframe.last_flips = (closing + 1,)
+    result = mm.run_subframe(subframe)
+    flags = [(word >> 7) & 1 for _, word in result.decisions]
+    if result.beats[closing].prb_done != prb or flags[prb:prb + 2] != [0, 1]:
+        raise RuntimeError(f"PRB {prb}: frame error flags {flags} around its close")
+
+
+def case_closing():
+    settings = dict(count=6, first=40, window=3, snr_db=30.0, own_power_db=-3.0, coupling=0.05)
+    even = realistic(1200, expect=[0, 3], sf=5, own_hyp=1, tag=4,
+                     users=[user(0, coverage=1.0), user(3, power_db=-1.0, coverage=1.0)], **settings)
+    odd = realistic(1201, expect=[1, 2], sf=6, own_hyp=3, tag=5,
+                    users=[user(1, coverage=1.0), user(2, power_db=-1.0, coverage=1.0)], **settings)
+    single = realistic(1202, expect=[2], sf=7, own_hyp=0, tag=6, users=[user(2, coverage=1.0)], **settings)
+
+    # An early re_last on the beat after a PRB's last beat starts the frame
+    # error one beat after the close. With two lanes that beat follows on the
+    # next edge, so a close recorded one edge late would flag its PRB.
+    flip_after_close(even, 2)
+    flip_after_close(odd, 3)
+    flip_after_close(single, 0)
+    return [even, odd, single]
+
+
 CASE_LIST = (
     ("workload", case_workload),
     ("cands", case_cands),
@@ -664,6 +694,7 @@ CASE_LIST = (
     ("limits", case_limits),
     ("presence", case_presence),
     ("penalty", case_penalty),
+    ("closing", case_closing),
 )
 
 # -----------------------------------------------------------------------------
