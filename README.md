@@ -120,6 +120,10 @@ Closed so far in release 1.2:
   within 2.56 ps of the block. These models are not committed yet: the
   committed views are release 1.1's.
 - The table of targets against results for release 1.1 (below).
+- Review row A36: `make lanes2` builds the bench with two lanes and passes
+  the twelve runs and the range runs. A PRB close that the decision unit
+  records one edge late now fails a run with two lanes, for PRB 1 in every
+  run and for PRB 0 in the new range run on the case `closing`.
 
 Open in release 1.2:
 - Closure to `SIGNOFF PASS`. Run `power_closure2` ends `SIGNOFF FAIL mud
@@ -143,7 +147,6 @@ Open in release 1.2:
   views committed with their `[[rebuilt]]` entries (the shift models need
   an entry of their own), the integration notes, the release record, and
   the README's table of release 1.1 against 1.2.
-- Review row A36: the bench builds no second lane.
 
 Release 1.1 is the released design: commit 7c88c85, built as run
 `release_1_1` (`runs/release_1_1.rst`). It signs off, but misses the area
@@ -361,8 +364,9 @@ The test command, which `.ci/run` calls, is:
 It runs the model tests, checks that the committed cases match their
 generator, runs `signoff run signoff/mud.toml --only
 lock,design,bench,coverage,mutants` (with the extra bench of the sign-off
-configuration), runs the range cases (`make range-cases`) and the runs from
-a random power-up state (`make random-start`), takes the design through
+configuration), runs the range cases (`make range-cases`), the bench on a
+two-lane build (`make lanes2`) and the runs from a random power-up state
+(`make random-start`), takes the design through
 global placement and scan stitching, checks the placed layout and power
 grid, and runs `signoff run --early` on the placed database. Other
 targets:
@@ -381,6 +385,7 @@ targets:
 | `make views-check`, `views-check-fault` | a parent that holds the macro by its LEF and one model reads the block's own port slacks, in functional and shift mode at SS and at FF in sessions of their own (output setup at SS, output hold at FF); the fault target shows the comparison failing on a changed budget and on a fast model that keeps the latest clock-to-output arrival |
 | `make -k formal` | the equivalence proofs of the surviving mutants, named by their change (`formal/README.rst`); `corner-turn-gate`, `despread-valid` and `despread-align` do not finish |
 | `make range-cases` | the bench on the cases that drive the narrowed widths and the penalty rounding to their bounds, and a stalls run that queues decisions (also run by `make ci`) |
+| `make lanes2` | the bench's twelve runs and the range runs on a build with two lanes, from a copy of `rtl/mud.sv` whose `LANES` default is 2 (also run by `make ci`) |
 | `make random-start` | the bench from random power-up states (`+verilator+rand+reset+2`), built as sign-off builds it: `reset_both`, `cands` and `stalls` from two starts each and `workload` from one (also run by `make ci`) |
 | `make lockstep-unknown`, `lockstep-unknown-fault` | the lockstep replay with every flop and SRAM word starting at x; `dec_data` must be known at every edge with `dec_valid` high (run by `make own-checks`) |
 | `make power-probe` | power at TT of a stage database (`PROBE_ODB`) on a sign-off run's activity (`PROBE_ACTIVITY`), with placement parasitics, to judge a change before routing |
