@@ -161,7 +161,7 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(call src,flow/route_global.tcl flow/s
                       $(call section,design libraries routing clock_tree)
 	$(call stage,5_1_grt,$(ODB_TCL) flow/route_global.tcl)
 
-$(BUILD)/5_2_drt.odb: $(BUILD)/5_1_grt.odb $(call src,flow/route_detail.tcl) $(LOAD) \
+$(BUILD)/5_2_drt.odb: $(BUILD)/5_1_grt.odb $(call src,flow/route_detail.tcl flow/route_strips.tcl) $(LOAD) \
                       $(call section,design libraries routing)
 	$(call stage,5_2_drt,THREADS=$(ROUTE_THREADS) $(ODB_TCL) flow/route_detail.tcl)
 
@@ -174,7 +174,7 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_drt.odb $(call src,flow/eco.tcl scripts/eco_a
 
 # Drivers still over the slew limit take a stronger size, and the design is
 # routed again from its guides
-$(BUILD)/5_4_resize.odb: $(BUILD)/5_3_eco.odb $(call src,flow/eco_resize.tcl flow/eco_reroute.tcl) $(LOAD) $(SDC_DEPS) \
+$(BUILD)/5_4_resize.odb: $(BUILD)/5_3_eco.odb $(call src,flow/eco_resize.tcl flow/eco_reroute.tcl flow/route_strips.tcl) $(LOAD) $(SDC_DEPS) \
                          $(call section,design libraries routing eco resize_eco)
 	$(call stage,5_4_resize,$(ODB_TCL) flow/eco_resize.tcl && \
 	    THREADS=$(ROUTE_THREADS) $(ODB_TCL) flow/eco_reroute.tcl)

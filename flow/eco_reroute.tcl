@@ -88,7 +88,11 @@ foreach name $resized {
 }
 puts "ECO reroute: [llength $resized] cells resized, wires of $rerouted nets removed"
 
+source flow/route_strips.tcl
+set strips [add_macro_strips]
+
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 detailed_route -output_drc $build/5_4_resize_drc.rpt -output_maze $build/5_4_resize_maze.log \
     -drc_report_iter_step 5 -verbose 1
+remove_macro_strips $strips
 write_routed 5_4_resize
