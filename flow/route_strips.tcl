@@ -1,22 +1,23 @@
 # -----------------------------------------------------------------------------
 # route_strips.tcl
-# M2 strips along the macro edges while routing
+# M3 strips along the macro edges while routing
 # -----------------------------------------------------------------------------
 
-# The SRAM abstracts obstruct M1 to M4 up to their edges. A via between M2
-# and M3 on the last M3 track before a west or east edge ends its M2 within
-# spacing of that obstruction, and the detailed router left one such via
-# unrepaired through 57 iterations (u_pilot_mem_3, run power_closure3). A
-# thin M2 obstruction along every macro edge takes that via site away. The
-# strips exist only while routing and are removed before the database is
-# written, so no view carries them.
+# The SRAM abstracts obstruct M1 to M4 up to their edges. The detailed
+# router takes the last M3 track before a west or east edge, and a via to M2
+# there ends its M2 enclosure within spacing of the M2 obstruction. In run
+# power_closure3 it left one such via unrepaired through 57 iterations, and
+# again, one track further out, with a strip on M2 in place of M3. A thin M3
+# obstruction along every macro edge takes the last track away, and a via on
+# the next one keeps 0.05 um from the edge. The strips exist only while
+# routing and are removed before the database is written.
 set macro_strip_width 0.036
 
 proc add_macro_strips {} {
     global macro_strip_width
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
-    set layer [[ord::get_db_tech] findLayer M2]
+    set layer [[ord::get_db_tech] findLayer M3]
     set width [expr {round($macro_strip_width * $dbu)}]
     set strips {}
     foreach inst [$block getInsts] {
@@ -36,7 +37,7 @@ proc add_macro_strips {} {
             lappend strips [odb::dbObstruction_create $block $layer {*}$rect]
         }
     }
-    puts "macro strips: [llength $strips] on M2, $macro_strip_width um wide"
+    puts "macro strips: [llength $strips] on M3, $macro_strip_width um wide"
     return $strips
 }
 
