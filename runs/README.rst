@@ -224,6 +224,14 @@ figures on extracted parasitics.
      - 0
      - not run
      - not read
+   * - ``power_closure3`` (commit 4581eb6, strips from f3013be)
+     - 5_3_eco
+     - -32.9
+     - -0.180
+     - +3.0
+     - 0 (global route)
+     - not run
+     - not read
 
 2. Records
 ==========
@@ -290,3 +298,6 @@ figures on extracted parasitics.
   ``tree_near``, ``tree_near16``), the second closure run from a fresh
   clone with its sign-off run, and the new timing models tried on release
   1.1's layout.
+- ``power_closure3.rst``: the third closure run with the fixed tree stage,
+  the detailed route violation at an SRAM edge and the M3 strips that
+  removed it, and the setup miss after the ECO on the lane's slope terms.

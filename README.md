@@ -20,7 +20,7 @@ protocols and registers (`interface.rst`), the bit-exact algorithm
 |---|---|---|---|
 | 1.0 | 5737880 | signed off, `SIGNOFF PASS` with and without the release bars | `runs/release.rst`, `runs/closure3.rst` |
 | 1.1 | 7c88c85 | signed off, `SIGNOFF PASS` with and without the release bars; area target missed (13.3% of 15%), listed as pending | `runs/release_1_1.rst`, `runs/closure6.rst`, `runs/area.rst` |
-| 1.2 | not released | power changes at commit 06bb6a9 meet the power target in run `power_closure` (29.24 mW), whose layout does not yet sign off (one hold endpoint, clock slew of one gated branch) | `runs/power.rst`, `runs/power_closure.rst` |
+| 1.2 | not released | power changes at commit 06bb6a9 meet the power target in run `power_closure` (29.24 mW), whose layout does not sign off (one hold endpoint, clock slew of one gated branch); run `power_closure3` of the fixed flow misses setup by 32.9 ps after its ECO | `runs/power.rst`, `runs/power_closure.rst`, `runs/power_closure2.rst`, `runs/power_closure3.rst` |
 
 Each release rebuilds from its own commit: `git checkout` the commit, an
 empty `build/` folder, then `make signoff SIGNOFF_FLAGS=--record`. Release
@@ -58,8 +58,11 @@ TT on the workload against release 1.1's 33.31 mW. Its RTL is frozen at
 commit 06bb6a9. The figures below come from run `power_closure` (a fresh
 clone of commit 06bb6a9 built to GDS, with the own checks and a sign-off
 run) and from run `power_closure2` (a fresh clone of commit 8120cd0, with
-the flow's first fixes for its misses, built to GDS with a sign-off run).
-No layout of release 1.2 signs off yet.
+the flow's first fixes for its misses, built to GDS with a sign-off run),
+and from run `power_closure3` (a fresh clone of commit 4581eb6 with the
+fixed tree stage, carried through the ECO stage, with the macro edge strips
+of commit f3013be in detailed route). No layout of release 1.2 signs off
+yet.
 
 Closed so far in release 1.2:
 - Review rows A14, A16, A26 and A29 (`doc/design_review.rst`, section 6):
@@ -141,8 +144,18 @@ Open in release 1.2:
   data slew is 15.7 ps under its limit. The fixed tree stage (commits
   307f6ab and 6d0fbae) reads -23.25 ps after the tree stage's repair and
   -18.96 ps at the end of global route on the same placement (run
-  `power_closure`: -23.76 and -15.65 ps), but has not been routed in
-  detail.
+  `power_closure`: -23.76 and -15.65 ps).
+  Run `power_closure3` carried it through detailed route
+  (`runs/power_closure3.rst`). Its first detailed route left one M2
+  spacing violation at an SRAM's west edge, a via on the last M3 track
+  before the edge; detailed route now blocks that track with a thin M3
+  strip along every macro edge while it routes (commit f3013be), and
+  ended with 0 violations. The ECO then read -32.79 ps setup at SS and
+  ended at -32.90 ps on 19 endpoints with +3.03 ps hold at FF. The worst
+  path runs from `ahead_k[2]_reg` on a late leaf of the register tree's
+  trunk into the lane's slope terms on a gated leaf 110.9 ps earlier, and
+  is all SLVT. The register tree's late leaves are the next change, judged
+  at the tree stage and global route before another detailed route.
 - The release build from a fresh clone with both sign-off runs, the new
   views committed with their `[[rebuilt]]` entries (the shift models need
   an entry of their own), the integration notes, the release record, and
