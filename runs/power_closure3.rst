@@ -92,14 +92,40 @@ same launch register (``runs/power_closure2.rst``, section 3), and run
 trees', and the late leaves of the trunk stand about 110 ps behind the
 lane's gated leaves.
 
-4. What was not run
-===================
+4. Final layout and own checks
+==============================
 
-The flow went on past the ECO, but the final stage, the views, the own
-checks and the sign-off run had not ended when this record was written, so
-the run has no sign-off verdict, power figure, clock slew or port skew.
-Its setup miss after the ECO means that it would not sign off. The next
-change is to the register tree's late leaves under
-``clkbuf_1_1__f_clk_regs`` (or the placement of ``ahead_k`` beside the
-lane), judged at the tree stage and at global route on the same placement
-before another detailed route.
+The flow went on through the final stage (``5_4_resize`` 152 s, ``6_final``
+232 s) at the ECO's slack, -32.90 ps setup (TNS -179.83 ps) and +3.03 ps
+hold. Once the GDS was written, the invocation was stopped, and the
+sign-off run (``signoff run signoff/mud.toml -j 6 --record``), the views
+with their parent check, and ``check-final``, ``census``, ``scan-flush``
+and ``xcheck`` were started side by side on its database. The own checks
+passed:
+
+- ``check-final``: 45.59% utilization of the core without taps and
+  fill, and 17.37% SLVT (13,494 of 77,665 cells).
+- ``make census``: 9,871.9 um2 of standard cells without taps, 1.0% under
+  release 1.1's 9,967.5 um2 (1,993 hold buffers of 145.3 um2, 727 clock
+  tree cells of 169.7 um2).
+- ``scan-flush``: FLUSH PASS (16 chains, 598 shifts).
+- ``xcheck``: XCHECK PASS (0 of 9 control outputs unknown).
+
+The sign-off run had not ended when this record was written. Of the
+checks that had ended, lock, size, structure, design, crossings, lvs,
+coverage, grid, equiv, parasitics, electrical, corners, bench, macros,
+placement and power passed, and slack failed on one item::
+
+    fail setup/func/SS: -0.032902 ns (at least 0), ahead_k[2]_reg/QN to
+    u_lane_0.slope_term[61]_reg/D; 13 of 17215 endpoints miss, by 0.1798 ns in all
+
+The rebuilt check stopped with an error, since it ran before the views
+existed (the committed views are release 1.1's in any case). The clocks,
+gatesim, rtl, mutants, drc, ir and routing checks had not ended, so this
+run gives no verdict line, no power figure, no clock slew and no port
+register skew.
+
+Its setup miss means that this layout does not sign off. The next change
+is to the register tree's late leaves under ``clkbuf_1_1__f_clk_regs`` (or
+the placement of ``ahead_k`` beside the lane), judged at the tree stage and
+at global route on the same placement before another detailed route.

@@ -151,7 +151,11 @@ Open in release 1.2:
   before the edge; detailed route now blocks that track with a thin M3
   strip along every macro edge while it routes (commit f3013be), and
   ended with 0 violations. The ECO then read -32.79 ps setup at SS and
-  ended at -32.90 ps on 19 endpoints with +3.03 ps hold at FF. The worst
+  ended at -32.90 ps on 19 endpoints with +3.03 ps hold at FF (sign-off's
+  slack check: 13 endpoints at SS miss, by 0.1798 ns in all); its own
+  checks pass, with 45.59% utilization, 17.37% SLVT and 9,871.9 um2 of
+  standard cells without taps, and its sign-off run had not ended when
+  this README was written. The worst
   path runs from `ahead_k[2]_reg` on a late leaf of the register tree's
   trunk into the lane's slope terms on a gated leaf 110.9 ps earlier, and
   is all SLVT. The register tree's late leaves are the next change, judged
