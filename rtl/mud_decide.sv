@@ -640,8 +640,9 @@ module mud_decide #(
     // Synthesis reads these checks as they were at release 1.1. The flow maps
     // the datapath with the assertions in place, and any change to the text
     // that it reads, even an unused declaration, changes the netlist. In
-    // simulation each check waits for the first reset, because every
-    // register starts at a random value.
+    // simulation every register starts at a random value and holds an
+    // arbitrary one after a scan shift, so each check waits for a reset and
+    // stands down while scan_en is high, which also clears its arming flag.
 `ifdef SYNTHESIS
     always_ff @(posedge clk) begin
         if (!rst && push) begin
@@ -654,18 +655,23 @@ module mud_decide #(
     end
 `else
     logic reset_seen = 1'b0;
+    logic checking;
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (scan_en) begin
+            reset_seen <= 1'b0;
+        end else if (rst) begin
             reset_seen <= 1'b1;
         end
     end
 
+    assign checking = reset_seen && !scan_en;
+
     always_ff @(posedge clk) begin
-        if (reset_seen && !rst && push) begin
+        if (checking && !rst && push) begin
             assert (pop || queue_count != 2'd3);
         end
-        if (reset_seen && !rst && valid_1) begin
+        if (checking && !rst && valid_1) begin
             assert (energy_next <= ENERGY_LIMIT);
             assert (noise_scale == 25'(wk_nv) * 25'd355);
         end
@@ -677,7 +683,7 @@ module mud_decide #(
 
     always_ff @(posedge clk) begin
         penalty_due <= item_end[4];
-        if (reset_seen && !rst && !penalty_due) begin
+        if (checking && !rst && !penalty_due) begin
             assert (lane_penalty == '0);
         end
     end
@@ -690,13 +696,13 @@ module mud_decide #(
 
         always_ff @(posedge g_first_result[p].result_clock) begin
             loaded_index <= {prb_block[read_prb[2]], read_prb[2]};
-            if (reset_seen && !rst) begin
+            if (checking && !rst) begin
                 assert (read_pending[2] && read_prb[2] == 1'(p));
             end
         end
 
         always_ff @(posedge clk) begin
-            if (reset_seen && !rst && decide_now && decide_prb == 1'(p) && ncand == 2'd2 && second_pass[p]) begin
+            if (checking && !rst && decide_now && decide_prb == 1'(p) && ncand == 2'd2 && second_pass[p]) begin
                 assert (loaded_index == decide_index);
             end
         end

@@ -656,23 +656,30 @@ module mud_despread (
     // Checks
     // -------------------------------------------------------------------------
 
-    // Every register starts at a random value, so the checks wait for the
-    // first reset. Synthesis reads none of this, since the flow maps the
+    // Every register starts at a random value and holds an arbitrary one
+    // after a scan shift, so the checks wait for a reset and stand down while
+    // scan_en is high, which also clears the arming flag. Synthesis reads
+    // none of this, since the flow maps the
     // datapath with the assertions in place and any change to the text that
     // it reads, even an unused declaration, changes the netlist.
 `ifndef SYNTHESIS
     logic reset_seen = 1'b0;
+    logic checking;
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (scan_en) begin
+            reset_seen <= 1'b0;
+        end else if (rst) begin
             reset_seen <= 1'b1;
         end
     end
 
-    // The pair stage reads the flag through this function, since it comes
-    // before the declaration
+    assign checking = reset_seen && !scan_en;
+
+    // The pair stage reads the armed state through this function, since it
+    // comes before the declaration
     function automatic logic after_reset();
-        return reset_seen;
+        return reset_seen && !scan_en;
     endfunction
 
     // Each square that enters the energy sums equals x^2 for the signed slot
@@ -685,7 +692,7 @@ module mud_despread (
                 int          x;
                 full = 22'(square(newest[h][c]));
                 x    = newest[h][c][11] ? -1 - int'(newest[h][c][10:0]) : int'(newest[h][c][10:0]);
-                if (reset_seen && !rst && valid_d) begin
+                if (checking && !rst && valid_d) begin
                     assert (x > -2048 && int'(full) == x * x);
                 end
             end

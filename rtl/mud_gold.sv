@@ -170,8 +170,9 @@ module mud_gold (
     // Synthesis reads these checks as they were at release 1.1. The flow maps
     // the datapath with the assertions in place, and any change to the text
     // that it reads, even an unused declaration, changes the netlist. In
-    // simulation each check waits for the first reset, because every
-    // register starts at a random value.
+    // simulation every register starts at a random value and holds an
+    // arbitrary one after a scan shift, so each check waits for a reset and
+    // stands down while scan_en is high, which also clears its arming flag.
 `ifdef SYNTHESIS
     always_ff @(posedge clk) begin
         if (!rst && load) begin
@@ -187,22 +188,27 @@ module mud_gold (
     end
 `else
     logic reset_seen = 1'b0;
+    logic checking;
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (scan_en) begin
+            reset_seen <= 1'b0;
+        end else if (rst) begin
             reset_seen <= 1'b1;
         end
     end
 
+    assign checking = reset_seen && !scan_en;
+
     always_ff @(posedge clk) begin
-        if (reset_seen && !rst && load) begin
+        if (checking && !rst && load) begin
             assert (product0 == (14'(sf) + 14'd1) * 14'({nid0, 1'b1}));
             assert (product1 == (14'(sf) + 14'd1) * 14'({nid1, 1'b1}));
         end
     end
 
     always_ff @(posedge gclk) begin
-        if (reset_seen && !rst) begin
+        if (checking && !rst) begin
             assert (load || step32 || step4 || step2);
         end
     end

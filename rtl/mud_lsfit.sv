@@ -696,8 +696,9 @@ module mud_lsfit (
     // Synthesis reads these checks as they were at release 1.1. The flow maps
     // the datapath with the assertions in place, and any change to the text
     // that it reads, even an unused declaration, changes the netlist. In
-    // simulation each check waits for the first reset, because every
-    // register starts at a random value.
+    // simulation every register starts at a random value and holds an
+    // arbitrary one after a scan shift, so each check waits for a reset and
+    // stands down while scan_en is high, which also clears its arming flag.
 
     // The window sums, the numerator and the product are sized for pilot
     // sums within 24576 in magnitude (six despread values of at most 4096)
@@ -711,15 +712,20 @@ module mud_lsfit (
     end
 `else
     logic reset_seen = 1'b0;
+    logic checking;
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (scan_en) begin
+            reset_seen <= 1'b0;
+        end else if (rst) begin
             reset_seen <= 1'b1;
         end
     end
 
+    assign checking = reset_seen && !scan_en;
+
     always_ff @(posedge clk) begin
-        if (reset_seen && !rst && tag_valid[1]) begin
+        if (checking && !rst && tag_valid[1]) begin
             for (int l = 0; l < 8; l++) begin
                 assert (16'(pilot_word[16 * l +: 16] + 16'd24576) <= 16'd49152);
             end

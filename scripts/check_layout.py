@@ -35,7 +35,7 @@ class Check:
         self.skipped += 1
 
 
-# Own rows of signoff/pending have a key without a colon
+# Own rows of tb/pending have a key without a colon
 def read_pending(path):
     pending = {}
     if not os.path.exists(path):
@@ -566,7 +566,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("database")
     parser.add_argument("--settings", default="flow/settings.tcl")
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     parser.add_argument("--routed", action="store_true", help="fail when no signal net carries a routed wire")
     args = parser.parse_args()
 

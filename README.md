@@ -234,7 +234,7 @@ Open in release 1.1:
   locked bench can run (section 9.3); mapping moves by about 30 um2 between
   runs of the same logic; and the clock tree, timing repair and hold
   buffers add about 640 um2 between placement and sign-off.
-  `signoff/pending` lists the target.
+  `tb/pending` lists the target (`signoff/pending` at release 1.1).
 - Findings of the reviews still to be covered by a change of the RTL,
   which the freeze holds back: an exact square assertion in the despreader
   (A16), an assertion that a decision reads its own PRB's first-pass
