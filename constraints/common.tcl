@@ -118,13 +118,14 @@ set config_core [get_pins {
     cfg_window*_reg/D
 }]
 
-# The configuration request and the status acknowledge are toggles into
-# two-flop synchronizers on clk. The APB registers change on the request's
-# edge and then hold until the acknowledge, and the core copy takes them
-# only after the request has passed both stages, at least two clk edges
-# after the toggle arrives. One clk period bounds the toggles and the held
-# registers alike, which keeps the data a full period ahead. Hold between
-# the two clocks has no meaning.
+# The configuration request, a toggle, and the status acknowledge, a level
+# that returns to zero, enter two-flop synchronizers on clk. The APB
+# registers change on the request's edge and then hold until the
+# acknowledge, and the core copy takes them only after the request has
+# passed both stages, at least two clk edges after it arrives. One clk period
+# bounds the request, the acknowledge and the held registers alike, which
+# keeps the data a full period ahead. Hold between the two clocks has no
+# meaning.
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks pclk] -to $clk_sync_first
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks pclk] -to $config_core
 set_false_path -hold -from [get_clocks pclk] -to $clk_sync_first
@@ -143,7 +144,8 @@ set status_core [get_pins report_*_reg/CLK]
 # The same scheme into pclk. The report registers are loaded on the status
 # request's edge and hold until the acknowledge, and the APB side reads them
 # only once the request has passed both stages. One pclk period bounds the
-# toggles and every path out of the report registers.
+# status request, the configuration acknowledge and every path out of the
+# report registers.
 set_max_delay -ignore_clock_latency $pclk_period -from [get_clocks clk] -to $pclk_sync_first
 set_max_delay -ignore_clock_latency $pclk_period -from $status_core -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to $pclk_sync_first

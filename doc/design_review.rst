@@ -138,7 +138,8 @@ severity, the fix and the test or run that covers it.
        edges, so the APB half of the status handshake keeps its old toggle
        and a status report is lost.
      - medium
-     - Both resets must last at least five ``pclk`` periods.
+     - Both resets must last at least five ``pclk`` periods and three
+       ``clk`` periods.
      - bench runs reset_core and reset_both at the minimum length, across
        ``pclk`` phases
    * - R5

@@ -175,10 +175,16 @@ propagated, the pin arrival counts as it is.
 ----------
 
 ``rst_n`` and ``presetn`` are asynchronous and active low. Each must stay
-low for at least 5 periods of ``pclk`` (50 ns at 100 MHz) while both
-clocks run. A reset takes effect 2 to 3 edges of each clock after its pin
+low for at least 5 periods of ``pclk`` and at least 3 periods of ``clk``
+while both clocks run (50 ns with ``pclk`` at 100 MHz and ``clk`` at 60 MHz
+or faster). A reset takes effect 2 to 3 edges of each clock after its pin
 falls and ends 2 to 3 edges after it rises, and a transfer can be offered
-in the first cycle after the pin rises. What each reset alone does at the
+in the first cycle after the pin rises. The ready outputs follow the
+synchronized reset of their domain. ``est_valid``, ``dec_valid``,
+``est_last``, ``dec_last`` and ``re_pass`` change one edge after them: they
+clear on the first ``clk`` edge after the synchronized core reset is
+asserted, and ``desc_ready`` rises on the first ``clk`` edge after it
+ends. What each reset alone does at the
 ports is given in the following table. The full effect on the block's state
 is given in the interface specification, section 2.2.
 
@@ -253,19 +259,26 @@ interface specification.
   high. No ready output depends combinationally on a valid input
   (section 1).
 - ``desc_ready`` is high only while no subframe is in progress and no
-  status report waits (section 3.2).
+  status report waits. With no report waiting, it rises on the third
+  ``clk`` edge after the transfer that ends a subframe, and on the second
+  edge after the transfer of an illegal descriptor (section 3.2).
 - The symbol buffer raises ``re_valid`` only for the pass that ``re_pass``
   shows, from the first cycle that it shows it (section 4.2).
 - In a data pass, ``re_ready`` stays low before each block of two PRBs
   until both PRBs' estimates of the pass's candidate are stored, and while
-  the decision queue cannot take the block's decisions. A long stall on
-  ``est_ready`` therefore stalls the data pass (section 4.4).
+  the decision queue cannot take the block's decisions. An estimate word
+  counts as stored two edges after it is first offered (later only while
+  the lanes read its SRAM), without waiting for ``est_ready``, so a block
+  can start while its last estimate word still waits on ``est_ready``. A
+  long stall on ``est_ready`` stalls the data pass, since no later word is
+  offered (section 4.4).
 - The decision of a PRB is offered after the 16th edge at the latest,
   counting from the edge that transfers the PRB's last beat, provided that
   ``dec_ready`` has been high since the previous decision was offered. With
   ``dec_ready`` stalled, it is offered after edge 16 or in the cycle after
-  the previous decision is accepted, whichever is later (section 6.2). The
-  block is built with one lane, and the testbench measures exactly 16
+  the previous decision is accepted, whichever is later (section 6.2). A
+  decision offered after edge 16 is transferred on edge 17 at the earliest.
+  The block is built with one lane, and the testbench measures exactly 16
   cycles, so this rule has no margin.
 
 5. Test

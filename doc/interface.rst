@@ -97,8 +97,8 @@ APB registers              kept                                           return
 STATUS, counters, LAST_*   kept                                           return to 0
 apb_ready                  unchanged                                      low while the synchronized APB reset is
                                                                           asserted
-status report in flight    delivered once or dropped, never twice         delivered reports are discarded while
-                                                                          ``presetn`` is low
+status report in flight    delivered once or dropped, never twice         delivered reports are discarded until
+                                                                          the APB reset ends
 configuration write in     completes normally                             dropped at both ends
 flight
 =========================  =============================================  ==============================================
@@ -109,15 +109,20 @@ the block returns to its reset value.
 2.3 Minimum reset length
 ------------------------
 
-Each reset must stay low for at least 5 periods of ``pclk`` (50 ns at
-100 MHz) while both clocks run. The synchronizers of a reset in the other
-clock domain see it for at least two ``pclk`` edges, so both halves of each
-clock-domain handshake are in reset together. A reset takes effect 2 to 3 edges of each clock after the reset input
-falls, and ends 2 to 3 edges after it rises. The ready outputs are low
-while the synchronized reset of their domain is asserted, so a transfer
-offered then waits. The first transfer after a reset can be offered in the
-first cycle after the reset input rises, and is accepted once the ready
-output rises.
+Each reset must stay low for at least 5 periods of ``pclk`` and at least 3
+periods of ``clk`` while both clocks run (50 ns with ``pclk`` at 100 MHz and
+``clk`` at 60 MHz or faster). The synchronizers of a reset in both clock
+domains then see it for at least two edges of their clock, so both halves of
+each clock-domain handshake are in reset together. A reset takes effect 2 to
+3 edges of each clock after the reset input falls, and ends 2 to 3 edges
+after it rises. The ready outputs are low while the synchronized reset of
+their domain is asserted, so a transfer offered then waits. ``est_valid``,
+``dec_valid``, ``est_last``, ``dec_last`` and ``re_pass`` are registers and
+change one edge after the ready outputs: they clear on the first ``clk``
+edge after the synchronized core reset is asserted. ``desc_ready`` rises on
+the first ``clk`` edge after the synchronized core reset ends. The first
+transfer after a reset can be offered in the first cycle after the reset
+input rises, and is accepted once the ready output rises.
 
 3. Descriptor
 =============
@@ -152,7 +157,9 @@ bits        name    meaning
 ``desc_ready`` is high while no subframe is in progress and no status report
 is waiting to be sent (section 7.4). A subframe ends when its last decision
 has been transferred and every estimate word of its candidates has been
-transferred. The configuration registers (``DET_THRESH``, ``PRES_THRESH``,
+transferred. When no status report waits, ``desc_ready`` rises on the third
+``clk`` edge after the transfer that ends a subframe, and on the second edge
+after the transfer of an illegal descriptor (section 3.3). The configuration registers (``DET_THRESH``, ``PRES_THRESH``,
 ``WINDOW``) are copied for the subframe in the cycle that its descriptor is
 accepted, so later writes affect only later subframes.
 
@@ -225,8 +232,12 @@ data pass has ``168 floor(count / 2) + 112 (count mod 2)`` beats (8,400 for
 Within a data pass, ``re_ready`` stays low before the first beat of each
 block until the estimates of both PRBs of the block are stored for the
 candidate of the pass. A candidate's estimates are stored in step with its
-estimate stream (section 5), so a long stall on ``est_ready`` stalls the data
-pass and never lets it use estimates of another subframe. ``re_ready`` also
+estimate stream (section 5): each estimate word is written into its estimate
+SRAM two edges after it is first offered, later only while the lanes read
+that SRAM, without waiting for ``est_ready``. A block can therefore start
+while its last estimate word still waits on ``est_ready``. A long stall on
+``est_ready`` stalls the data pass, since no later word is offered, and never
+lets it use estimates of another subframe. ``re_ready`` also
 stays low while the decision queue cannot take the decisions of the current
 block.
 
@@ -306,7 +317,8 @@ with its fields) after edge 16 at the latest, provided that ``dec_ready`` has
 been high since the decision of the previous PRB was offered. When decisions
 are queued behind a stalled ``dec_ready``, a decision is offered after edge
 16 or in the cycle after the previous decision was accepted, whichever is
-later. The last beat of
+later. A decision offered after edge 16 is transferred on edge 17 at the
+earliest. The last beat of
 the first PRB of a block is the antenna-3 beat of group 1 of symbol 13, and
 that of the second PRB is the antenna-3 beat of group 2 of symbol 13.
 
@@ -324,8 +336,8 @@ in the completing cycle of a read and 0 otherwise. ``apb_slverr`` is high in
 the completing cycle of a transfer that fails, as the register table states,
 and such a transfer changes nothing.
 
-Reads and writes to registers other than the configuration registers
-complete in their first access cycle. A write to a configuration register
+Every transfer other than a successful write to a configuration register
+completes in its first access cycle. A write to a configuration register
 (``DET_THRESH``, ``PRES_THRESH``, ``WINDOW``) updates the APB copy, sends
 the complete configuration to the core by a handshake, and completes only
 when the core has taken it (typically 5 ``pclk`` cycles). A completed

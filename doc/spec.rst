@@ -61,8 +61,9 @@ report again. Each handshake is reset as a whole by its source
 domain's reset, which reaches the other half through a synchronizer of its
 own. A core reset therefore keeps the core's copy of the configuration, and
 an APB reset returns both copies to the same defaults. The minimum reset
-length of five ``pclk`` periods lets the slower domain see every reset for at
-least two edges, so both halves of a handshake are always reset together.
+length of five ``pclk`` periods and three ``clk`` periods lets each domain
+see every reset for at least two edges of its clock, so both halves of a
+handshake are always reset together.
 
 Clock gates are ICG cells behind ``mud_clock_gate``, and ``scan_en`` opens
 every gate for shifting. A gate replaces the hold multiplexer of a register
@@ -312,11 +313,16 @@ Reads from one SRAM have priority for the lanes, and the fit's writes wait.
 3.3 Decision path
 -----------------
 
-The decision of a PRB must be offered at most 16 cycles after its last beat
-is transferred. The antenna-3 beat that completes a group goes straight from
-the RE input register into the lane issue, and each lane computes the
-estimate of an RE two items ahead of its issue, so the estimate stays off
-this path. The registers on the path are given in the following table,
+The requirement that a PRB pair's decision leave at most 16 cycles after its
+last RE enters counts from the rising edge that transfers the PRB's last beat
+(edge 0, the RE enters) to the edge after which the decision is offered at
+the pins (edge 16, ``dec_valid`` high with its fields). The decision of a PRB
+must therefore be offered after edge 16 at the latest, and the demodulator
+can transfer it on edge 17 at the earliest.
+
+The antenna-3 beat that completes a group goes straight from the RE input
+register into the lane issue, and each lane computes the estimate of an RE
+two items ahead of its issue, so the estimate stays off this path. The registers on the path are given in the following table,
 counted from the transferring edge.
 
 ===========================================  ==========  ==========
