@@ -232,6 +232,14 @@ figures on extracted parasitics.
      - 0 (global route)
      - not run
      - not read
+   * - ``scan_checks`` (commit dea5c36, judged at aafcc03)
+     - 6_final, GDS, full sign-off (FAIL: slack, rebuilt)
+     - -32.9
+     - -0.180
+     - +3.0
+     - 0 (global route)
+     - 0
+     - 18,447
 
 2. Records
 ==========
@@ -301,3 +309,7 @@ figures on extracted parasitics.
 - ``power_closure3.rst``: the third closure run with the fixed tree stage,
   the detailed route violation at an SRAM edge and the M3 strips that
   removed it, and the setup miss after the ECO on the lane's slope terms.
+- ``scan_checks.rst``: the mend of the design checks for scan shift, with
+  the bench before and after it and the unchanged netlist, and the rebuilt
+  layout of run ``power_closure3`` with its full sign-off run and own
+  checks.

@@ -20,15 +20,16 @@ protocols and registers (`interface.rst`), the bit-exact algorithm
 |---|---|---|---|
 | 1.0 | 5737880 | signed off, `SIGNOFF PASS` with and without the release bars | `runs/release.rst`, `runs/closure3.rst` |
 | 1.1 | 7c88c85 | signed off, `SIGNOFF PASS` with and without the release bars; area target missed (13.3% of 15%), listed as pending | `runs/release_1_1.rst`, `runs/closure6.rst`, `runs/area.rst` |
-| 1.2 | not released | power changes at commit 06bb6a9 meet the power target in run `power_closure` (29.24 mW), whose layout does not sign off (one hold endpoint, clock slew of one gated branch); run `power_closure3` of the fixed flow misses setup by 32.9 ps after its ECO | `runs/power.rst`, `runs/power_closure.rst`, `runs/power_closure2.rst`, `runs/power_closure3.rst` |
+| 1.2 | not released | power changes at commit 06bb6a9 meet the power target in run `power_closure` (29.24 mW), whose layout does not sign off (one hold endpoint, clock slew of one gated branch); run `power_closure3` of the fixed flow misses setup by 32.9 ps after its ECO, and run `scan_checks`, its layout rebuilt and judged at commit aafcc03, ends `SIGNOFF FAIL` on slack and rebuilt at 29.46 mW | `runs/power.rst`, `runs/power_closure.rst`, `runs/power_closure2.rst`, `runs/power_closure3.rst`, `runs/scan_checks.rst` |
 
 Each release rebuilds from its own commit: `git checkout` the commit, an
 empty `build/` folder, then `make signoff SIGNOFF_FLAGS=--record`. Release
 1.0 takes about four hours on 8 threads and gives the figures of run
 `closure3`; release 1.1 takes about three and a half hours at the default
 of six threads and gives those of run `release_1_1`. Every figure below
-names its run: release 1.1's come from the build of commit 7c88c85 and
-release 1.0's from that of commit 5737880.
+names its run: release 1.1's come from the build of commit 7c88c85,
+release 1.0's from that of commit 5737880, and run `scan_checks`'s from
+the build of commit dea5c36 judged at commit aafcc03.
 
 ## Outline and RTL freeze
 
@@ -45,7 +46,9 @@ locked die area goal of 47,600 um2 stays.
 
 Release 1.2 freezes its RTL at commit 06bb6a9, whose 21 clock gates meet
 the power target in run `power_closure`; the commits after it change the
-flow, the views, the tests and the records only. Its outline is a core of
+flow, the views, the tests, the records and, in commit aa4ccda, the
+simulation branch of the design's checks, which leaves the synthesized
+netlist unchanged. Its outline is a core of
 254.88 um by 158.76 um inside a die of 257.04 um by 160.92 um (41,363 um2),
 with the macro row, pin edges and pin order of release 1.1.
 
@@ -61,8 +64,24 @@ run) and from run `power_closure2` (a fresh clone of commit 8120cd0, with
 the flow's first fixes for its misses, built to GDS with a sign-off run),
 and from run `power_closure3` (a fresh clone of commit 4581eb6 with the
 fixed tree stage, carried through the ECO stage, with the macro edge strips
-of commit f3013be in detailed route). No layout of release 1.2 signs off
-yet.
+of commit f3013be in detailed route), and from run `scan_checks` (a fresh
+clone of commit dea5c36, which repeats run `power_closure3` stage by stage,
+built to GDS and judged by a full sign-off run at commit aafcc03). No
+layout of release 1.2 signs off yet.
+
+Run `scan_checks` (`runs/scan_checks.rst`) ended
+
+`SIGNOFF FAIL mud (not signed off): 26 passed; failed: slack, rebuilt; not applicable: lock, frozen, antenna, levels, faults, record`
+
+(lock was not applicable only because its clone stood outside the
+project's home; in the project the lock check passes). Setup misses by
+32.90 ps at SS on 13 endpoints (`ahead_k[2]_reg` into
+`u_lane_0.slope_term[61]_reg`), and the committed views are release 1.1's.
+Power reads 29.46 mW at TT on the workload (estimate), hold +3.03 ps at FF,
+clock slew 57.10 ps, port register skew 0.0334 ns at SS, worst data slew
+0.2941 ns. `make own-checks` passed, and the views' parent check failed in
+functional mode at FF, where four input setup groups read 5.02 to 5.03 ps
+below the block's against a tolerance of 5.0 ps.
 
 Closed so far in release 1.2:
 - Review rows A14, A16, A26 and A29 (`doc/design_review.rst`, section 6):
@@ -90,8 +109,9 @@ Closed so far in release 1.2:
   logic 8.73 and SRAMs 13.15 mW, against 4.72, 6.13, 9.31 and 13.15 in
   release 1.1. Run `power_closure2`'s power check could not run (below);
   `make power-probe` reads its final database 0.2 mW above run
-  `power_closure`'s, about 29.45 mW on sign-off's scale, an estimate that
-  no sign-off run has measured.
+  `power_closure`'s. Run `scan_checks` measures the layout of run
+  `power_closure3` at 29.46 mW: clock tree 2.83, registers 4.68,
+  combinational logic 8.80 and SRAMs 13.15 mW.
 - The outline, re-sized at the RTL of commit 06bb6a9 to a core of 254.88 um
   by 158.76 um inside a die of 257.04 um by 160.92 um (41,363 um2), on
   which run `power_closure` reads 45.53% utilization and run
@@ -123,6 +143,12 @@ Closed so far in release 1.2:
   within 2.56 ps of the block. These models are not committed yet: the
   committed views are release 1.1's.
 - The table of targets against results for release 1.1 (below).
+- The design's simulation checks stand down in scan shift: `scan_en`
+  clears their arming flag and holds them off, so they wait for the next
+  reset, and the locked bench's `reset_both` run, which now shifts for 300
+  cycles with noise on every input, passes in the twelve runs, from random
+  starts and with two lanes (commit aa4ccda). The synthesized netlist is
+  byte for byte that of commit dea5c36, so the layout stands.
 - Review row A36: `make lanes2` builds the bench with two lanes and passes
   the twelve runs and the range runs. A PRB close that the decision unit
   records one edge late now fails a run with two lanes, for PRB 1 in every
@@ -154,12 +180,18 @@ Open in release 1.2:
   ended at -32.90 ps on 19 endpoints with +3.03 ps hold at FF (sign-off's
   slack check: 13 endpoints at SS miss, by 0.1798 ns in all); its own
   checks pass, with 45.59% utilization, 17.37% SLVT and 9,871.9 um2 of
-  standard cells without taps, and its sign-off run had not ended when
-  this README was written. The worst
+  standard cells without taps. Run `scan_checks` rebuilt the same layout
+  and ran sign-off to its end: slack and rebuilt fail, and the other 26
+  checks pass (above). The worst
   path runs from `ahead_k[2]_reg` on a late leaf of the register tree's
   trunk into the lane's slope terms on a gated leaf 110.9 ps earlier, and
   is all SLVT. The register tree's late leaves are the next change, judged
   at the tree stage and global route before another detailed route.
+- The views' parent check at FF in functional mode (run `scan_checks`):
+  every input group reads 4.9 to 5.0 ps lower for setup and 4.1 to 4.4 ps
+  higher for hold at the parent than at the block, and four groups fall
+  just outside the 5.0 ps tolerance, so `make signoff` fails at
+  `views-check` on this layout.
 - The release build from a fresh clone with both sign-off runs, the new
   views committed with their `[[rebuilt]]` entries (the shift models need
   an entry of their own), the integration notes, the release record, and
@@ -424,11 +456,11 @@ stage whose inputs differ.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, top `mud.sv` |
-| `tb/` | top-level testbench, SRAM model, netlist simulations (`tb/netlist/`) |
+| `tb/` | top-level testbench, SRAM model, netlist simulations (`tb/netlist/`), and the pending list (`tb/pending`) |
 | `model/` | bit-exact Python model, case generator and model tests |
 | `tests/cases/` | generated testbench cases (written by `model/gen_cases.py`) |
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/`, `scripts/`, `mk/` | Yosys and OpenROAD stage scripts, scan, ECO, layout and netlist scripts |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configuration and locked limits |
 | `doc/` | specification |
 | `runs/` | table and records of flow runs, sign-off figures |
