@@ -184,9 +184,9 @@ synchronized reset of their domain. ``est_valid``, ``dec_valid``,
 ``est_last``, ``dec_last`` and ``re_pass`` change one edge after them: they
 clear on the first ``clk`` edge after the synchronized core reset is
 asserted, and ``desc_ready`` rises on the first ``clk`` edge after it
-ends. What each reset alone does at the
-ports is given in the following table. The full effect on the block's state
-is given in the interface specification, section 2.2.
+ends. What each reset alone does at the ports is given in the following
+table. The full effect on the block's state is given in the interface
+specification, section 2.2.
 
 =================================================  ==========================  ==========================
 ports                                              ``rst_n`` alone             ``presetn`` alone
